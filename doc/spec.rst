@@ -6,6 +6,263 @@
 PSF Block: Specification
 =================================
 
+1. Design
+=========
+
+The ``psf`` block is the half-shell pair scheduler and distance filter bank
+of one force-pipeline cluster. The chip carries 16 copies, one for each
+cluster. A copy stores the positions of a region of 32 cells (2,048 atoms) in
+eight SRAM banks, walks a programmed range of home cells against their 13
+half-shell neighbor cells, and sends every atom pair whose squared distance is
+at or below a programmed cutoff on two pair lanes. The 256-bit force-return
+bus of the neighboring cluster crosses the block through two register stages.
+
+Positions arrive over 9 Gb/s serial links that are deserialized 1:8. The core
+clock of 1.125 GHz is this word rate, and the import port takes one link word
+per clock.
+
+The block holds N home atoms (``HOME_ATOMS``) in double-buffered registers and
+compares each against two fetch streams, so 2N filters evaluate 2N pairs per
+clock. N is 4 and may be set from 3 to 5 after the first synthesis. The block
+is hardened as one flat ASAP7 macro of about 50,000 placed standard cells
+(estimate) and eight ``fakeram_256x64`` macros.
+
+What is visible at the ports and registers is specified in the PSF Block:
+Ports and Registers document, which is binding for verification. This
+document gives the internal structure, the floorplan and the budgets.
+
+2. Ports
+========
+
+The ports are summarized by interface in the table below. The full port list,
+the data formats and the register map are given in Ports and Registers,
+sections 2, 3 and 5. Port names are fixed, because the sign-off limits match
+them by prefix.
+
+.. table:: Interfaces
+
+   ====================  ==================================  ====  =====  =====  ========  ===============
+   Interface             Ports                               Pins  Edge   Layer  Clock     Budget in, out
+   ====================  ==================================  ====  =====  =====  ========  ===============
+   Core clock, reset     ``clk``, ``rst_n``                  2     North  M5               asynchronous
+   Config clock, reset   ``cfg_clk``, ``cfg_rst_n``          2     North  M5               asynchronous
+   Import                ``imp_valid``, ``imp_ready``,       130   North  M5     clk       356 ps
+                         ``imp_data[127:0]``
+   Control               ``csr_*``                           73    North  M5     cfg_clk   2.0 ns
+   Pair lanes            ``lane0_*``, ``lane1_*``            100   South  M5     clk       400 ps
+   Pass-through in       ``fret_in_valid``,                  257   West   M6     clk       489 ps
+                         ``fret_in_data[255:0]``
+   Pass-through out      ``fret_out_valid``,                 257   East   M6     clk       489 ps
+                         ``fret_out_data[255:0]``
+   Scan                  ``scan_en``, ``scan_in[7:0]``,      17    North  M5     both      3.0 ns in shift
+                         ``scan_out[7:0]``
+   ====================  ==================================  ====  =====  =====  ========  ===============
+
+A budget is the part of the period taken outside the block and is counted
+from the mean clock arrival at the block's registers. It applies to inputs and
+outputs alike. The constraints drive every input from a ``BUFx2_ASAP7_75t_R``
+and load every port with 10 fF.
+
+Inputs may feed logic directly, and the lane ready inputs drive the lane
+queues without a register (section 8.2). In the RTL ``scan_out`` is tied low
+and ``scan_in`` is unread until the chains are stitched.
+
+3. Clocks, Resets and Modes
+===========================
+
+3.1 Clocks and modes
+--------------------
+
+The block has two clocks and two modes. The mode names are fixed by the
+sign-off limits, and the clocks are as follows.
+
+.. table:: Clocks by mode
+
+   =====  ===========  ========  ====================  ==============  =============
+   Mode   Clock        Period    Relation              Setup uncert.   Hold uncert.
+   =====  ===========  ========  ====================  ==============  =============
+   func   ``clk``      888.8 ps                        27 ps           8 ps
+   func   ``cfg_clk``  5.0 ns    asynchronous to clk   27 ps           8 ps
+   shift  ``clk``      10.0 ns                         27 ps           8 ps
+   shift  ``cfg_clk``  10.0 ns                         27 ps           8 ps
+   =====  ===========  ========  ====================  ==============  =============
+
+``scan_en`` is 0 in functional mode and 1 in shift mode, where every flip-flop
+takes its scan input and every clock gate is open.
+
+3.2 Corners
+-----------
+
+Timing is signed off at the corners below, with parasitics extracted from the
+routed block.
+
+.. table:: Corners and derates
+
+   =====  ========================  ==============================
+   Check  Corner                    Derate
+   =====  ========================  ==============================
+   Setup  SS, 0.63 V, 100 C         5% OCV on cells and nets
+   Hold   SS and FF                 5% OCV on cells and nets
+   SRAM   Typical view at all       10% on the macro's arcs
+   =====  ========================  ==============================
+
+The kit has a typical view only for the SRAM macro. It is used at every corner
+with twice the derate, and every figure that depends on it is an estimate.
+
+3.3 Resets
+----------
+
+Each clock domain has its own active-low reset input. The input passes through
+a two-stage synchronizer of plain flip-flops in its own domain (``psf_sync``,
+instances ``u_rst_sync`` and ``u_cfg_rst_sync``). Every other register has a
+synchronous reset from the synchronizer output or no reset at all, because
+the kit has no scan flip-flop with an asynchronous reset. Payload registers
+that travel behind a valid bit need no reset. The clocks must run during
+reset.
+
+A core reset alone returns the control registers, the cell counts, the
+sequencer, the filter pipelines, the pair FIFOs and the lane queues to their
+reset state, and a run in progress is abandoned. The SRAM contents are kept.
+The 514 pass-through flip-flops have no reset and keep forwarding, because the
+bus has no ready signal and words dropped during the reset could not be sent
+again. A configuration reset alone clears only the configuration side of the
+control crossing. The behavior seen at the ports, and the minimum reset
+length, are given in Ports and Registers, section 9.
+
+3.4 Control crossing
+--------------------
+
+The configuration side (``psf_csr_cdc``) registers ``csr_req``, ``csr_we``,
+``csr_addr`` and ``csr_wdata`` on ``cfg_clk``. The registered request level
+crosses to the core through a two-stage synchronizer. Address and data cross
+without synchronization, since the four-phase handshake holds them stable
+until the acknowledge has returned. The core performs the access and
+registers its acknowledge and read data. The acknowledge crosses back through
+a two-stage synchronizer, and the configuration side then registers the read
+data and drives ``csr_ack`` and ``csr_rdata`` from registers. All control and
+status registers are in the core domain.
+
+Every access is performed once across a reset of either side. The core's
+request synchronizer has no reset. The core clears its acknowledge and read
+data only while the synchronized request is low, and it acts on a request
+only while its acknowledge is low. The configuration side follows the same
+rule. A configuration reset clears its request register only while
+``csr_req`` is low, and ``csr_ack`` is held low while the reset lasts. The
+resulting outcomes are listed in Ports and Registers, section 9.1.
+
+Every path between the two clocks is constrained to one core period
+(888.8 ps) with a maximum delay and has no hold check. The handshake holds
+the data for at least two cycles of the receiving clock before it is used, so
+a bound of one core period keeps the data ahead of its qualifier.
+
+3.5 Scan and clock gating
+-------------------------
+
+The block has full scan. Synthesis maps to plain flip-flops, and ``SDFHx*``
+scan flip-flops are swapped in and stitched into eight chains after
+synthesis. Chains 0 to 6 hold the ``clk`` registers and chain 7 the
+``cfg_clk`` registers. The two reset synchronizers are left off the chains,
+so the reset pins alone control the reset state during test.
+
+Pipeline enables, hold among them, act through clock gates. Each is a
+``psf_clock_gate`` wrapper of an ``ICGx*_ASAP7_75t_*`` cell whose test enable
+is driven by ``scan_en``, so every gated register shifts.
+
+4. Units
+========
+
+The RTL has one module per file in ``rtl/``. The units are listed below in
+data-flow order.
+
+.. table:: Units
+
+   ==================  ==============================  ===================================================
+   Module              Instances                       Function
+   ==================  ==============================  ===================================================
+   ``psf_import``      ``u_import``                    Import register, bank decode, store write, counts
+   ``psf_store``       ``u_store``                     Eight banks, write path, two-stream read crossbar
+   ``psf_sram``        ``u_bank0`` to ``u_bank7``      Wrapper of one ``fakeram_256x64`` (``u_ram``)
+   ``psf_sequencer``   ``u_sequencer``                 Cell walk, cell list, bank arbitration, replay
+   ``psf_stream``      ``u_stream0``, ``u_stream1``    Bank read mux, stream and broadcast registers
+   ``psf_home``        ``u_home``                      N double-buffered home registers with valid bits
+   ``psf_filter``      ``u_filter0`` to ``u_filter7``  Difference, squares, sum and cutoff compare
+   ``psf_pair_fifo``   ``u_fifo0`` to ``u_fifo7``      Two-entry pair FIFO beside each filter
+   ``psf_merge``       ``u_merge``                     Merge onto two lanes, lane queues and registers
+   ``psf_csr``         ``u_csr``                       Control and status registers, counters
+   ``psf_csr_cdc``     ``u_csr_cdc``                   Configuration-side port registers, crossing
+   ``psf_fret``        ``u_fret``                      Pass-through stages ``stage1_*`` and ``stage2_*``
+   ``psf_sync``        ``u_rst_sync``,                 Two-stage reset synchronizer
+                       ``u_cfg_rst_sync``
+   ``psf_clock_gate``  one for each gated group        Clock gate cell wrapper, test enable on ``scan_en``
+   ==================  ==============================  ===================================================
+
+The banks sit inside ``u_store``. Filters 0 to N-1 take stream 0 and filters
+N to 2N-1 take stream 1. Home register k feeds filters k and N+k.
+
+5. Memories and Bank Mapping
+============================
+
+5.1 SRAM macro
+--------------
+
+Each bank is one ``fakeram_256x64`` macro inside the ``psf_sram`` wrapper. A
+word holds one atom in the layout of the import beat's bits 63:0. The timing
+figures below are taken from the kit's typical view, and the power is the
+specification's figure for the drop analysis.
+
+.. table:: SRAM macro
+
+   ==================  ===================================
+   Figure              Value
+   ==================  ===================================
+   Organization        256 words of 64 bits, single port
+   Outline             16.72 x 42.0 um (702 um\ :sup:`2`)
+   Clock to output     218 ps
+   Setup               50 ps
+   Pins                West edge, M4
+   Blockage            M1 to M4 over the whole macro
+   Supply              M4 stripes
+   Power               1.5 mW
+   ==================  ===================================
+
+The macro performs one read or one write per clock. Its output is undefined
+in the cycle after a clock with ``ce_in`` low, so the sequencer keeps
+``ce_in`` high for every read whose data is used, a repeated read during hold
+included.
+
+The kit's behavioral model ORs a write into the stored word. A slot written
+twice would then read back the OR of both atoms, so every simulation uses the
+block's model (``model/fakeram_256x64.v``), which writes plainly and starts
+with unknown contents.
+
+5.2 Bank mapping
+----------------
+
+The ``REGION`` register holds the region shape as three base-2 logarithms
+(LX, LY, LZ), each 1 to 3 and summing to 5. The bank of a cell is given by the
+parities of its coordinates as x[0] + 2 y[0] + 4 z[0]. Every dimension is
+even, so each bank holds exactly four cells of any shape. The word address is
+8 bits, with the cell's coordinates shifted right by one in the upper two bits
+and the atom index in the lower six.
+
+.. table:: Word address by region shape
+
+   =============  ==  ==  ==  ===============================
+   Shape (cells)  LX  LY  LZ  Address bits 7:6
+   =============  ==  ==  ==  ===============================
+   8 x 2 x 2      3   1   1   x[2:1]
+   2 x 8 x 2      1   3   1   y[2:1]
+   2 x 2 x 8      1   1   3   z[2:1]
+   4 x 4 x 2      2   2   1   y[1], x[1] (reset shape)
+   4 x 2 x 4      2   1   2   z[1], x[1]
+   2 x 4 x 4      1   2   2   z[1], y[1]
+   =============  ==  ==  ==  ===============================
+
+The upper address bits are therefore the cell index with its three parity
+bits removed. The parity classes of section 6.2 are written in x, y, z order,
+so class 110 changes the bank index by XOR with 3. Neighbor cells outside the region are skipped, so the host
+keeps the halo atoms in the region's own outer cells.
+
 6. Sequencing
 =============
 
@@ -19,8 +276,8 @@ slots bN to min(bN + N, C) - 1. Each home register carries a valid bit, set
 only for a slot below the count, so a short last batch issues nothing from
 its empty registers.
 
-The home atoms of the first batch of a home cell are loaded by a load sweep:
-stream 0 reads slots 0 to min(N, C) - 1 of the cell, and these reads are
+The home atoms of the first batch of a home cell are loaded by a load sweep.
+Stream 0 reads slots 0 to min(N, C) - 1 of the cell, and these reads are
 marked as loads only, so no filter evaluates them. The home atoms of every
 later batch are captured from stream 0 while it reads the home cell in the
 previous batch, which always covers slots (b + 1)N to (b + 1)N + N - 1. The
@@ -33,7 +290,7 @@ current one.
 A batch reads up to 14 cells. They form one list in the fixed order below.
 An entry is dropped when its cell lies outside the region or has no atoms
 to read. The home entry reads slots bN + 1 to C - 1 (the atoms above the
-batch's first slot); every other entry reads slots 0 to count - 1.
+batch's first slot). Every other entry reads slots 0 to count - 1.
 
 .. table:: Cell list of a batch
 
@@ -56,10 +313,10 @@ batch's first slot); every other entry reads slots 0 to count - 1.
    13        ( 1,  0, 0)       100           about 34%
    ========  ================  ============  =================
 
-The parity class is the offset's (x, y, z) parity, which is also the bank of
-the neighbor cell relative to the home cell's bank (bank = home bank XOR
-class). With full cells, stream 0 covers positions 0 to 6 and stream 1
-positions 7 to 13, and the two halves use disjoint banks.
+The parity class is the offset's (x, y, z) parity. It is also the bank of the
+neighbor cell relative to the home cell's bank (bank = home bank XOR class).
+With full cells, stream 0 covers positions 0 to 6 and stream 1 positions 7
+to 13, and the two halves use disjoint banks.
 
 6.3 Streams
 -----------
@@ -110,3 +367,340 @@ memory read that is in flight when hold rises would be lost, so while hold is
 high each bank's address input selects the address of its previous read,
 and the read is repeated until hold falls. Latency is counted in the cycles
 in which the pipeline advances.
+
+7. Pipeline and Filter
+======================
+
+7.1 Pipeline
+------------
+
+The pipeline runs from the sequencer's bank address register to the write
+into a pair FIFO. Edge 0 is the clock edge at which the bank address register
+captures an address, and the registers that follow are listed below.
+
+.. table:: Pipeline edges
+
+   ====  ================================  ==============================================
+   Edge  Register                          Logic before it
+   ====  ================================  ==============================================
+   0     Bank address register             Address generation, bank arbitration
+   1     SRAM input                        Crossbar, replay mux
+   2     Stream register                   8:1 bank read mux
+   3     Broadcast register, one a filter  Broadcast to N filters
+   4     Filter stage 1                    Differences with the cell offset, magnitudes
+   5     Filter stage 2                    Partial products of the squares, carry-save
+   6     Filter stage 3                    Sum of the three squares into the exact r²
+   7     Pair FIFO entry                   Cutoff compare, record packing, FIFO write
+   ====  ================================  ==============================================
+
+The latency is 7 cycles against the limit of 11, counted in
+cycles in which the pipeline advances. The four spare cycles can take a
+second broadcast level or an SRAM output register if placement shows a need.
+
+7.2 Arithmetic
+--------------
+
+The filter's arithmetic is exact up to the record's truncation. Its widths
+are given below for raw coordinate units (2\ :sup:`-16` of a cell edge).
+
+.. table:: Filter arithmetic
+
+   ================  =========  ===============================================
+   Quantity          Width      Range or form
+   ================  =========  ===============================================
+   Coordinate        16 bits    Unsigned, 0 to 65,535
+   Difference        18 bits    Signed, (n + 65,536 d) - h with d = -1, 0 or 1
+   Magnitude         17 bits    0 to 131,071
+   Square            34 bits    Exact
+   r²                36 bits    Exact sum of three squares
+   Cutoff            33 bits    At most 2\ :sup:`32` (1.0 cell edge squared)
+   Record r²         26 bits    r² bits 32:7, truncated toward zero
+   ================  =========  ===============================================
+
+A passing r² is at most 2\ :sup:`32`, so its bits 35:33 are zero and the
+record loses only the seven bits below 2\ :sup:`-25`.
+
+7.3 Stage split and balance
+---------------------------
+
+The squares cross the stage 2 register in carry-save form, and stage 3 holds
+the only carry-propagate adder. The final compression, the 36-bit adder and
+the compare were first planned in one stage with the wire to the FIFOs. That
+stage would have missed timing at SS by about 140 ps while stages 2 and 3
+kept about 400 ps of slack, a spread far outside the balance window. Moving
+the partial products into stage 1 instead would have added about 3,264 scan
+flip-flops. With the present split stage 4 holds only the compare, the
+record packing and a short wire to the FIFO placed beside its filter.
+
+Every filter stage has the register-to-register budget of section 10, and
+the worst slacks of the four stages must lie within 80 ps of each other at
+routed sign-off. The table gives the starting content of each stage.
+
+.. table:: Filter stages
+
+   =====  ====================================  ==========================================
+   Stage  Logic                                 Result registered
+   =====  ====================================  ==========================================
+   1      18-bit subtract, conditional negate   Three 17-bit magnitudes
+   2      Three 17 x 17 partial product trees   Three squares as sum and carry vectors
+   3      Six-to-two compression, 36-bit add    Exact 36-bit r²
+   4      Cutoff compare, record packing        48-bit pair record in the FIFO
+   =====  ====================================  ==========================================
+
+Logic is moved between stages from the first placed timing until the worst
+slacks are level, for example part of the compression between stages 2
+and 3.
+
+8. Backpressure and Busy
+========================
+
+8.1 Hold and replay
+-------------------
+
+Each filter writes a passing pair into its own two-entry FIFO. The FIFO's
+full flag is a register, and hold is formed from the 2N flags as in 6.5. It
+must reach every pipeline clock gate and the replay mux of every bank within
+one cycle. A full FIFO therefore sees no write at the next edge, since the
+stage that feeds it is stopped.
+
+The replay mux sits in the bank channel ahead of the SRAM inputs. While hold
+is high it feeds the SRAM the address of its previous read with ``ce_in``
+high, so the SRAM output keeps the word that the stopped stream register has
+not yet taken.
+
+8.2 Merge and lane queues
+-------------------------
+
+The merge moves up to one record per lane per clock from the 2N FIFOs into
+two lane queues. A full FIFO is served before the others, so that hold falls
+as early as possible. The choice among the other FIFOs is free, since the
+order of records on the lanes is free.
+
+Each lane has a two-entry output queue. The lane's valid and data outputs are
+registers, and the lane ready input advances the queue head and its count
+directly, one mux level ahead of those registers. A receiver that drops ready
+therefore neither loses a record nor takes one twice.
+
+8.3 Busy
+--------
+
+BUSY rises on START and falls when the sequencer is idle and no SRAM read,
+filter stage, pair FIFO or lane queue holds a valid entry. Configuration
+writes and imports are accepted only while BUSY is low. A run's last pairs
+are then never compared against a new cutoff, and no import can meet a
+repeated SRAM read.
+
+9. Floorplan and Clocking
+=========================
+
+9.1 Outline
+-----------
+
+The outline is a 3:2 rectangle (width to height) at 53% starting
+utilization. About 50,000 cells at an average of 0.13 um\ :sup:`2` take about
+6,500 um\ :sup:`2`, and the eight SRAMs take 8 x 702 = 5,618 um\ :sup:`2`.
+The sum of 12,118 um\ :sup:`2` at 53% gives a core of about
+23,000 um\ :sup:`2`, or about 186 by 124 um.
+
+The outline is recomputed from the first synthesized netlist and fixed at RTL
+freeze. Until then the figures below are planned values.
+
+.. table:: Outline (planned)
+
+   ========================  ========================
+   Figure                    Planned
+   ========================  ========================
+   Standard cells            about 50,000
+   Standard cell area        6,500 um\ :sup:`2`
+   SRAM area                 5,618 um\ :sup:`2`
+   Utilization               53%
+   Core area                 23,000 um\ :sup:`2`
+   Core width x height       186 x 124 um
+   North band height         46 um
+   ========================  ========================
+
+9.2 Placement
+-------------
+
+Data flows from north to south and the pass-through from west to east. The
+regions of the core are listed below.
+
+.. table:: Placement regions
+
+   ========================  ==========================================================
+   Region                    Contents
+   ========================  ==========================================================
+   North band, 46 um         Eight SRAMs in one row as four facing pairs, import
+                             registers along the north edge above the channels
+   West end of north band    Pass-through stage 1 column
+   East end of north band    Pass-through stage 2 column
+   Middle band               Sequencer, both stream muxes and stream registers, home
+                             registers
+   South half                2N filters in two rows of N, stream 0 above stream 1, each
+                             home register between its two filters, each FIFO beside
+                             its filter
+   South edge, center        Merge, lane queues and lane registers
+   North-east corner         Control crossing and control registers
+   ========================  ==========================================================
+
+The SRAM pins lie on the macro's west edge. In each pair one macro is
+mirrored, so the two pin edges face a shared channel that holds both banks'
+crossbar, replay mux and write logic. The row of eight macros is 133.8 um
+wide and leaves about 52 um of the width for the four channels and the two
+pass-through columns. The band's height is the macro's 42.0 um plus a row of
+import registers.
+
+9.3 Pins
+--------
+
+North and south pins are on M5 and spread over the 186 um edges. The
+pass-through pins are on M6 and spread over the north band's height at the
+west and east edges. The north edge carries the import (130 pins), control
+(73), clock and reset (4) and scan (17) pins. The pin pitch follows from the
+counts below.
+
+.. table:: Pin pitch by edge
+
+   =====  ====  =====  ======  =============  ==============
+   Edge   Pins  Layer  Span    Mean pitch     Tracks per pin
+   =====  ====  =====  ======  =============  ==============
+   North  224   M5     186 um  0.83 um        17
+   South  100   M5     186 um  1.86 um        39
+   West   257   M6     46 um   0.179 um       2.8
+   East   257   M6     46 um   0.179 um       2.8
+   =====  ====  =====  ======  =============  ==============
+
+The M5 and M6 track pitches are 48 nm and 64 nm. The west and east pins
+therefore take every second or third M6 track. The bus crosses the SRAM field
+on M6, where the macros block nothing. The import pins lie above the bank
+channels, ``clk`` at the middle of the north edge and the control pins with
+``cfg_clk`` near the north-east corner. Signals route on M2 to M7.
+
+9.4 Power grid
+--------------
+
+The standard cell rows have rails on M1 and M2, and straps on M5 to M7 tie
+them into M8 and M9 straps that carry power from the top. The block's supply
+pins are on M9. The SRAMs' M4 supply stripes are joined by M5 straps over
+each macro.
+
+9.5 Clock trees
+---------------
+
+``clk`` enters at the middle of the north edge and is built as one balanced
+tree. The SRAM clock pins are sinks of the register tree. The clock gates sit
+in the tree ahead of the groups they stop. Registers at the ports must see
+the clock within 44 ps of the mean arrival, so the register columns at the
+west, east and south edges are balanced against the interior. ``cfg_clk``
+drives a small tree of its own in the north-east corner for the configuration
+side of the crossing and scan chain 7.
+
+10. Budgets
+===========
+
+The main budgets are derived below from the core period of 888.8 ps, the
+setup uncertainty of 27 ps and the port budgets of section 2. Each is checked
+by sign-off or by one of the block's own scripts.
+
+.. table:: Budgets
+
+   ===============================  ==================================  ==================================
+   Item                             Derivation                          Budget
+   ===============================  ==================================  ==================================
+   Register to register             888.8 - 27                          861.8 ps, less 5% OCV
+   Import in, ``imp_ready`` out     888.8 - 356 - 27                    505.8 ps inside the block
+   Lane ready in                    888.8 - 400 - 27, less 44 ps skew   about 390 ps to the lane queue
+                                    and setup
+   Lane valid and data out          888.8 - 400 - 27                    461.8 ps from the lane registers
+   Pass-through in and out          888.8 - 489 - 27                    about 370 ps for buffer and wire
+   Control port                     5,000 - 2,000 - 27                  2,973 ps
+   Scan ports in shift              10,000 - 3,000 - 27                 6,973 ps
+   Crossings, reset inputs          One core period                     888.8 ps maximum delay
+   SRAM read to stream register     861.8 - 218 x 1.10                  about 620 ps for about 100 um of
+                                                                        wire, the 8:1 mux and setup
+   Hold signal                      One cycle                           2N flags to every clock gate and
+                                                                        replay mux, across about 180 um
+   Pass-through stage 1 to 2        One cycle                           About 180 um of M6 over the SRAMs
+   Port register skew               Specification                       44 ps from the mean arrival
+   Filter stage balance             Specification                       Worst slacks within 80 ps
+   Latency                          Section 7.1                         7 cycles, limit 11
+   SLVT share                       Specification                       At most 25% of cells
+   Static IR drop                   Specification                       3% of the supply on each rail
+   SRAM power                       Specification                       1.5 mW for each macro
+   ===============================  ==================================  ==================================
+
+The SRAM read path carries the macro's 218 ps with the 10% derate, about
+240 ps, and is an estimate. The hold signal was estimated at about 150 ps of
+slack with LVT cells. LVT cells may be used without limit.
+
+11. Verification
+================
+
+11.1 Model and testbench
+------------------------
+
+The reference model (``model/psf_model.py``) computes the expected pair set
+of a run and the cycle count of the schedule in section 6. The self-checking
+testbench (``tb/psf_tb.sv``) is written from this specification and from
+Ports and Registers. It compares the records of both lanes with the model as
+a set, because their order is free. A run is selected with ``+test=NAME``,
+and the runs are listed below.
+
+.. table:: Testbench runs
+
+   ======================  ==================================================================
+   Run                     Content
+   ======================  ==================================================================
+   Workload                One 64-atom home cell with 13 full neighbors, uniform positions,
+                           cutoff 1.0, lanes always ready (``+test=workload``)
+   Partial cells           Home counts not a multiple of N, below N and zero, bank conflicts
+   Uneven cells            Full home cell, class 110 and 111 cells empty, the rest full
+   Backpressure            Random lane ready, lanes stalled after the last issue with a
+                           write and an import tried
+   Core reset              Core reset in mid-traffic, during a control read and during
+                           START, pass-through words checked, access in the first cycle after
+   Configuration reset     Configuration reset in mid-traffic and during START with a run
+                           shorter than the reset, access in the first cycle after
+   Configuration rules     Every dropped write, CUTOFF above 1.0, cutoff changes in both
+                           directions
+   Region shapes           Every region shape, REGION rewritten after imports
+   Import gating           ``imp_valid`` held high across the end of a run and a core reset
+   Overwrite               A slot written twice, cells filled out of order
+   ======================  ==================================================================
+
+The workload run prints ``FIGURE home_cell_cycles N`` (core cycles from START
+to the fall of BUSY) and ``FIGURE hold_cycles N`` (from HOLD_CYCLES). It also
+gives the activity for power analysis.
+
+11.2 Own scripts
+----------------
+
+The block's own scripts in ``scripts/`` cover what the sign-off command does
+not measure. A script fails when its tool, input file or report section is
+missing, as it does on a limit that is not met.
+
+.. table:: Own checks
+
+   ======================  ==============================  ==========================================
+   Check                   Runs on                         Limit
+   ======================  ==============================  ==========================================
+   Latency                 RTL and routed netlist          At most 11 cycles, address to FIFO write
+   Stage balance           Placed and routed timing        Filter stage worst slacks within 80 ps
+   SLVT share              Routed netlist                  At most 25% of cells
+   Floorplan and scan      Placed design, flow settings    Utilization, keep-outs, pin sides, macro
+                                                           orientation, chains, routing layers
+   Scan shift              Stitched netlist                A pattern through every chain
+   Reset state             RTL in Icarus, four-state       No control output unknown after reset
+   ======================  ==============================  ==========================================
+
+11.3 Sign-off
+-------------
+
+Sign-off is the installed ``signoff`` command with the configuration in
+``signoff/`` and the specification's limits. It judges the testbench on RTL
+and netlists, coverage and mutants, equivalence, the clock-domain crossings,
+timing in both modes at the slow and fast corners, port budgets and skew,
+electrical rules, the layout, the power grid with its static drop, DRC and
+LVS. It also holds ``home_cell_cycles`` of the workload run to at most 7,400.
+Results are recorded in ``runs/``. Until runs are recorded there, the sizes
+and margins in this document are planned values.
