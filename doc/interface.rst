@@ -13,8 +13,8 @@ The ``psf`` block stores the positions of one region of 32 cells, walks a
 programmed range of home cells against their half-shell neighbor cells, and
 sends every atom pair whose squared distance is at or below a programmed
 cutoff on two pair lanes. This document gives everything that is visible at
-the ports and registers. Internal structure is described in the
-specification (``doc/spec.rst``).
+the ports and registers. Internal structure is described in the PSF Block:
+Specification.
 
 All core-domain ports are sampled and driven on the rising edge of ``clk``.
 The control port is on ``cfg_clk``. Every output is driven from a register,
