@@ -146,7 +146,7 @@ Block: Ports and Registers (Ports).
    * - 14
      - Sharing cells between streams conflicted with interleaving in each
        stream's own banks. With a full home cell whose class 110 and 111
-       neighbors are empty, own banks leave stream 0 at most 63 reads per
+       neighbors are empty, fixed banks leave stream 0 at most 63 reads per
        batch against 448 for stream 1, four evaluations per clock without a
        single conflict.
      - Medium

@@ -112,8 +112,8 @@ with twice the derate, and every figure that depends on it is an estimate.
 3.3 Resets
 ----------
 
-Each clock domain has its own active-low reset input. The input passes through
-a two-stage synchronizer of plain flip-flops in its own domain (``psf_sync``,
+Each clock domain has an active-low reset input. The input passes through a
+two-stage synchronizer of plain flip-flops in that domain (``psf_sync``,
 instances ``u_rst_sync`` and ``u_cfg_rst_sync``). Every other register has a
 synchronous reset from the synchronizer output or no reset at all, because
 the kit has no scan flip-flop with an asynchronous reset. Payload registers
@@ -261,7 +261,7 @@ and the atom index in the lower six.
 The upper address bits are therefore the cell index with its three parity
 bits removed. The parity classes of section 6.2 are written in x, y, z order,
 so class 110 changes the bank index by XOR with 3. Neighbor cells outside the region are skipped, so the host
-keeps the halo atoms in the region's own outer cells.
+keeps the halo atoms in the region's outer cells.
 
 6. Sequencing
 =============
@@ -457,7 +457,7 @@ and 3.
 8.1 Hold and replay
 -------------------
 
-Each filter writes a passing pair into its own two-entry FIFO. The FIFO's
+Each filter writes a passing pair into a two-entry FIFO. The FIFO's
 full flag is a register, and hold is formed from the 2N flags as in 6.5. It
 must reach every pipeline clock gate and the replay mux of every bank within
 one cycle. A full FIFO therefore sees no write at the next edge, since the
@@ -592,7 +592,7 @@ tree. The SRAM clock pins are sinks of the register tree. The clock gates sit
 in the tree ahead of the groups they stop. Registers at the ports must see
 the clock within 44 ps of the mean arrival, so the register columns at the
 west, east and south edges are balanced against the interior. ``cfg_clk``
-drives a small tree of its own in the north-east corner for the configuration
+drives a separate small tree in the north-east corner for the configuration
 side of the crossing and scan chain 7.
 
 10. Budgets
@@ -600,7 +600,7 @@ side of the crossing and scan chain 7.
 
 The main budgets are derived below from the core period of 888.8 ps, the
 setup uncertainty of 27 ps and the port budgets of section 2. Each is checked
-by sign-off or by one of the block's own scripts.
+by sign-off or by one of the block's scripts.
 
 .. table:: Budgets
 
@@ -672,14 +672,14 @@ The workload run prints ``FIGURE home_cell_cycles N`` (core cycles from START
 to the fall of BUSY) and ``FIGURE hold_cycles N`` (from HOLD_CYCLES). It also
 gives the activity for power analysis.
 
-11.2 Own scripts
-----------------
+11.2 Block scripts
+------------------
 
-The block's own scripts in ``scripts/`` cover what the sign-off command does
+The block's scripts in ``scripts/`` cover what the sign-off command does
 not measure. A script fails when its tool, input file or report section is
 missing, as it does on a limit that is not met.
 
-.. table:: Own checks
+.. table:: Block checks
 
    ======================  ==============================  ==========================================
    Check                   Runs on                         Limit
