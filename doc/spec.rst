@@ -423,10 +423,10 @@ record loses only the seven bits below 2\ :sup:`-25`.
 7.3 Stage split and balance
 ---------------------------
 
-The squares cross the stage 2 register in carry-save form, and stage 3 holds
-the only carry-propagate adder. The final compression, the 36-bit adder and
-the compare were first planned in one stage with the wire to the FIFOs. That
-stage would have missed timing at SS by about 140 ps while stages 2 and 3
+The sum of the squares crosses the stage 2 register in carry-save form, and
+stage 3 holds the only carry-propagate adder. The final compression, the
+36-bit adder and the compare were first planned in one stage with the wire
+to the FIFOs. That stage would have missed timing at SS by about 140 ps while stages 2 and 3
 kept about 400 ps of slack, a spread far outside the balance window. Moving
 the partial products into stage 1 instead would have added about 3,264 scan
 flip-flops. With the present split stage 4 holds only the compare, the
@@ -434,7 +434,7 @@ record packing and a short wire to the FIFO placed beside its filter.
 
 Every filter stage has the register-to-register budget of section 10, and
 the worst slacks of the four stages must lie within 80 ps of each other at
-routed sign-off. The table gives the starting content of each stage.
+routed sign-off. The table gives the present content of each stage.
 
 .. table:: Filter stages
 
@@ -442,14 +442,14 @@ routed sign-off. The table gives the starting content of each stage.
    Stage  Logic                                 Result registered
    =====  ====================================  ==========================================
    1      18-bit subtract, conditional negate   Three 17-bit magnitudes
-   2      Three 17 x 17 partial product trees   Three squares as sum and carry vectors
-   3      Six-to-two compression, 36-bit add    Exact 36-bit r²
+   2      Partial products, six rows to three   Sum of squares as three carry-save rows
+   3      Three rows to two, 36-bit add         Exact 36-bit r²
    4      Cutoff compare, record packing        48-bit pair record in the FIFO
    =====  ====================================  ==========================================
 
 Logic is moved between stages from the first placed timing until the worst
-slacks are level, for example part of the compression between stages 2
-and 3.
+slacks are level. The first two levels of the sum of squares already sit in
+stage 2 for this reason.
 
 8. Backpressure and Busy
 ========================
