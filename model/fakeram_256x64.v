@@ -1,0 +1,36 @@
+// ----------------------------------------------------------------------------
+// fakeram_256x64.v  Behavioral model of the 256 x 64 SRAM macro
+// ----------------------------------------------------------------------------
+
+module fakeram_256x64 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [63:0] rd_out;
+  input      [7:0]  addr_in;
+  input             we_in;
+  input      [63:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  // Contents start unknown
+  reg [63:0] mem [0:255];
+
+  // A read in the same clock as a write to that word returns the old word.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 64'bx;
+    end
+  end
+
+endmodule
