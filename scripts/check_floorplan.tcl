@@ -155,11 +155,17 @@ foreach inst [$block getInsts] {
   if {![$master isSequential] || [$master isBlock] || [cell_kind $inst] eq "gate"} continue
   set clock [$inst findITerm CLK]
   set root [expr {$clock eq "NULL" ? "none" : [clock_root [$clock getNet]]}]
+  # Data source through buffers, to tell a synchronizer's first stage
   set data [$inst findITerm D]
-  set from [expr {$data eq "NULL" ? "none" : [join [source_of [$data getNet]] :]}]
-  if {[string match cell:* $from]} {
-    lassign [source_of [$data getNet]] kind driver pin
-    set from "cell:[$driver getName]"
+  set from none
+  set net [expr {$data eq "NULL" ? "NULL" : [$data getNet]}]
+  for {set step 0} {$step < 64} {incr step} {
+    lassign [source_of $net] kind what pin
+    if {$kind eq "port"} { set from "port:$what"; break }
+    if {$kind ne "cell"} break
+    if {[cell_kind $what] ni {buffer inverter}} { set from "cell:[$what getName]"; break }
+    set net [[lindex [lmap iterm [$what getITerms] {
+      if {[$iterm isInputSignal]} { set iterm } else continue }] 0] getNet]
   }
   emit flop [$inst getName] [$master getName] $root $from
 }

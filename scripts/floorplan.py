@@ -416,9 +416,10 @@ def main():
     print()
     for note in verdict.notes:
         print(f"note: {note}")
-    failed = [row[0] for row in verdict.rows if not row[1]]
+    failed = [row for row in verdict.rows if not row[1]]
     if failed:
-        print(f"FAIL floorplan: {', '.join(failed)}")
+        for name, _, measured, detail in failed:
+            print(f"FAIL floorplan: {name}: {detail or measured}")
         return 1
     print(f"PASS floorplan: {len(verdict.rows)} rules hold")
     return 0

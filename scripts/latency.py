@@ -44,6 +44,9 @@ import re
 import subprocess
 import sys
 
+import register_names
+import reuse
+
 START = re.compile(r"(?:^|[./])u_sequencer[./](?:.*[./])?bank_addr[01]_")
 ENTRY = re.compile(r"(?:^|[./])u_fifo(\d+)[./](?:.*[./])?entry")
 FIFO = re.compile(r"(?:^|[./])u_fifo(\d+)[./]")
@@ -116,6 +119,9 @@ def elaborate_rtl(design_path, json_path, timeout):
     missing = [name for name in files if not os.path.exists(name)]
     if missing:
         raise CheckError("RTL files missing: " + " ".join(missing))
+    inputs = [design_path, os.path.abspath(__file__)] + files
+    if reuse.fresh(json_path, inputs):
+        return design["top"], True
     includes = " ".join(f"-I {os.path.join(base, name)}" for name in design.get("inc") or [])
     defines = " ".join(f"-D {name}" for name in design.get("defines") or [])
     commands = [f"read_liberty -lib {name}" for name in liberty_files()]
@@ -130,12 +136,16 @@ def elaborate_rtl(design_path, json_path, timeout):
         f"write_json {json_path}",
     ]
     run_yosys(commands, json_path[:-5] + ".log", timeout)
-    return design["top"]
+    reuse.record(json_path, inputs)
+    return design["top"], False
 
 
 def elaborate_netlist(netlist, top, json_path, timeout):
     if not os.path.exists(netlist):
         raise CheckError(f"netlist {netlist} does not exist")
+    inputs = [netlist, os.path.abspath(__file__)]
+    if reuse.fresh(json_path, inputs):
+        return top, True
     commands = [f"read_liberty -lib {name}" for name in liberty_files()]
     commands += [
         f"read_verilog -defer {netlist}",
@@ -144,7 +154,8 @@ def elaborate_netlist(netlist, top, json_path, timeout):
         f"write_json {json_path}",
     ]
     run_yosys(commands, json_path[:-5] + ".log", timeout)
-    return top
+    reuse.record(json_path, inputs)
+    return top, False
 
 
 # ----------------------------------------------------------------------------
@@ -152,7 +163,7 @@ def elaborate_netlist(netlist, top, json_path, timeout):
 # ----------------------------------------------------------------------------
 
 class Design:
-    def __init__(self, path, top):
+    def __init__(self, path, top, aliases=None):
         with open(path) as handle:
             data = json.load(handle)
         modules = data.get("modules", {})
@@ -205,7 +216,9 @@ class Design:
         self.unnamed = 0
         for node, bits in self.node_outputs.items():
             cell_name = self.node_names[node][0]
-            if cell_name.startswith("$driver$"):
+            if aliases is not None and node[0] == "reg":
+                self.node_names[node] = [aliases.canonical(cell_name)]
+            elif cell_name.startswith("$driver$"):
                 self.node_names[node] = [cell_name[len("$driver$"):]]
             elif cell_name.startswith("$") or re.fullmatch(r"_\d+_", cell_name):
                 self.node_names[node] = [name for bit in bits for name in bit_names.get(bit, [])]
@@ -484,6 +497,7 @@ def main():
     source.add_argument("--netlist", help="read this gate-level netlist")
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"), help="design.json (default: the project's)")
     parser.add_argument("--json", help="Yosys JSON to write (with --rtl or --netlist) or to read (alone)")
+    parser.add_argument("--rtl-json", help="RTL JSON of an earlier --rtl run, which names the netlist's flip-flops as the RTL does")
     parser.add_argument("--top", default="psf")
     parser.add_argument("--limit", type=int, default=11, help="most cycles allowed (default 11)")
     parser.add_argument("--timeout", type=int, default=1200, help="seconds allowed for Yosys")
@@ -496,11 +510,13 @@ def main():
             json_path = args.json or os.path.join(ROOT, "build", "checks", "latency", f"{kind}.json")
             os.makedirs(os.path.dirname(os.path.abspath(json_path)), exist_ok=True)
             if args.rtl:
-                top = elaborate_rtl(args.design, json_path, args.timeout)
+                top, kept = elaborate_rtl(args.design, json_path, args.timeout)
             else:
-                top = elaborate_netlist(args.netlist, args.top, json_path, args.timeout)
+                top, kept = elaborate_netlist(args.netlist, args.top, json_path, args.timeout)
+            if kept:
+                print(f"note: {json_path} is newer than its inputs and was reused")
             if args.elaborate_only:
-                print(f"wrote {json_path}")
+                print(f"{'kept' if kept else 'wrote'} {json_path}")
                 return 0
         elif args.json:
             json_path, top = args.json, args.top
@@ -509,7 +525,12 @@ def main():
         else:
             raise CheckError("give --rtl, --netlist FILE or --json FILE")
 
-        design = Design(json_path, top)
+        aliases = None
+        if args.rtl_json:
+            if not os.path.exists(args.rtl_json):
+                raise CheckError(f"{args.rtl_json} does not exist; run the RTL check first")
+            aliases = register_names.Aliases(args.rtl_json, top)
+        design = Design(json_path, top, aliases)
         print(f"read {json_path}: {len(design.cells)} cells, {len(design.nodes)} register bits and macros")
         results, filters, starts, notes = measure(design)
     except CheckError as error:

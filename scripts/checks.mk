@@ -1,0 +1,125 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Own checks and continuous integration of psf
+# ----------------------------------------------------------------------------
+
+SHELL := /bin/bash
+
+CHECK_RESULTS  := build/flow/results/asap7/psf/base
+CHECK_WORK     := build/checks
+CHECK_PYTHON   ?= python3
+CHECK_SDC      ?= flow/constraints/psf_func.sdc
+CHECK_RTL_JSON := $(CHECK_WORK)/latency/rtl.json
+
+.PHONY: checks check-latency-rtl check-latency-netlist check-stage-balance check-stage-balance-signoff \
+        check-slvt check-floorplan check-scan-shift check-reset-sim check-reset-sim-netlist \
+        ci ci-signoff ci-early ci-floorplan
+
+# ----------------------------------------------------------------------------
+# Latency
+# ----------------------------------------------------------------------------
+
+check-latency-rtl:
+	$(CHECK_PYTHON) scripts/latency.py --rtl --json $(CHECK_RTL_JSON)
+
+check-latency-netlist: NETLIST ?= $(CHECK_RESULTS)/6_final.v
+check-latency-netlist:
+	$(CHECK_PYTHON) scripts/latency.py --rtl --json $(CHECK_RTL_JSON) --elaborate-only
+	$(CHECK_PYTHON) scripts/latency.py --netlist $(NETLIST) --json $(CHECK_WORK)/latency/$(notdir $(basename $(NETLIST))).json \
+	  --rtl-json $(CHECK_RTL_JSON)
+
+# ----------------------------------------------------------------------------
+# Filter stage balance
+# ----------------------------------------------------------------------------
+
+# A database from the clock tree on is timed with propagated clocks. The
+# routed database takes the flow's SPEF where one was written.
+check-stage-balance: ODB ?= $(CHECK_RESULTS)/6_final.odb
+check-stage-balance: SPEF ?= $(if $(filter 6_final.odb,$(notdir $(ODB))),$(wildcard $(dir $(ODB))6_final.spef))
+check-stage-balance:
+	$(CHECK_PYTHON) scripts/latency.py --rtl --json $(CHECK_RTL_JSON) --elaborate-only
+	$(CHECK_PYTHON) scripts/stage_balance.py --odb $(ODB) --sdc $(CHECK_SDC) $(if $(SPEF),--spef $(SPEF)) \
+	  $(if $(filter 4_% 5_% 6_%,$(notdir $(ODB))),--propagated) --rtl-json $(CHECK_RTL_JSON) \
+	  --out $(CHECK_WORK)/stage_balance/$(notdir $(basename $(ODB))).txt
+
+# signoff's own setup slacks of every endpoint, after a whole run
+check-stage-balance-signoff: STA ?= $(firstword $(wildcard build/signoff/psf/timing/func/*/sta.tsv))
+check-stage-balance-signoff:
+	$(CHECK_PYTHON) scripts/latency.py --rtl --json $(CHECK_RTL_JSON) --elaborate-only
+	$(CHECK_PYTHON) scripts/stage_balance.py --report $(or $(STA),build/signoff/psf/timing/func/SS/sta.tsv) --rtl-json $(CHECK_RTL_JSON)
+
+# ----------------------------------------------------------------------------
+# Vt mix, floorplan and scan rules
+# ----------------------------------------------------------------------------
+
+check-slvt: ODB ?= $(CHECK_RESULTS)/6_final.odb
+check-slvt:
+	$(CHECK_PYTHON) scripts/slvt.py $(ODB) --list $(CHECK_WORK)/slvt/$(notdir $(basename $(ODB))).tsv
+
+# CHAINS=required once the chains are stitched
+check-floorplan: ODB ?= $(CHECK_RESULTS)/3_3_place_gp.odb
+check-floorplan: SYNTH ?= $(CHECK_RESULTS)/1_2_yosys.v
+check-floorplan: CHAINS ?= if-stitched
+check-floorplan:
+	$(CHECK_PYTHON) scripts/floorplan.py $(ODB) --synth $(SYNTH) --chains $(CHAINS) \
+	  --dump $(CHECK_WORK)/floorplan/$(notdir $(basename $(ODB))).tsv
+
+# ----------------------------------------------------------------------------
+# Simulations
+# ----------------------------------------------------------------------------
+
+check-scan-shift: NETLIST ?= $(CHECK_RESULTS)/6_final.v
+check-scan-shift:
+	$(CHECK_PYTHON) scripts/scan_shift.py $(NETLIST)
+
+check-reset-sim:
+	$(CHECK_PYTHON) scripts/reset_sim.py --rtl
+
+check-reset-sim-netlist: NETLIST ?= $(CHECK_RESULTS)/6_final.v
+check-reset-sim-netlist:
+	$(CHECK_PYTHON) scripts/reset_sim.py --netlist $(NETLIST)
+
+# ----------------------------------------------------------------------------
+# Every check on the final database
+# ----------------------------------------------------------------------------
+
+checks:
+	$(MAKE) check-latency-rtl
+	$(MAKE) check-latency-netlist
+	$(MAKE) check-stage-balance
+	$(MAKE) check-slvt
+	$(MAKE) check-floorplan ODB=$(CHECK_RESULTS)/6_final.odb CHAINS=required
+	$(MAKE) check-scan-shift
+	$(MAKE) check-reset-sim
+	$(MAKE) check-reset-sim-netlist
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Mutants join once the testbench passes: make ci CI_MUTANTS=1.
+comma      := ,
+CI_MUTANTS ?= 0
+CI_ONLY     = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_ODB     := $(CHECK_RESULTS)/3_3_place_gp.odb
+
+# signoff exits 0 on an open or partial verdict, so its last line is read too.
+ci-signoff:
+	mkdir -p build
+	set -o pipefail; signoff run signoff/psf.toml --only $(CI_ONLY) --out build/signoff-ci 2>&1 | tee build/signoff-ci.log
+	! grep -q 'SIGNOFF FAIL' build/signoff-ci.log
+
+ci-early:
+	mkdir -p build
+	set -o pipefail; signoff run signoff/psf.toml --early $(CI_ODB) --out build/signoff-early 2>&1 | tee build/signoff-early.log
+	! grep -q 'SIGNOFF FAIL' build/signoff-early.log
+
+ci-floorplan:
+	$(CHECK_PYTHON) scripts/floorplan.py $(CI_ODB) --synth $(CHECK_RESULTS)/1_2_yosys.v --chains if-stitched \
+	  --dump $(CHECK_WORK)/floorplan/ci.tsv
+
+ci:
+	$(MAKE) ci-signoff
+	$(MAKE) ci-flow
+	$(MAKE) ci-early
+	$(MAKE) ci-floorplan
+	$(MAKE) check-latency-rtl
