@@ -15,17 +15,19 @@ the first to a data input of the second.
 What is counted:
   - A path starts at a bank address register (u_sequencer, bank_addr0_* or
     bank_addr1_*), which is cycle 0, and ends at the first entry register
-    of a pair FIFO (u_fifoK, entry*) that it reaches.
+    of a pair FIFO (u_fifoK, entry*) that it reaches. Filter and FIFO K
+    are u_filterK and u_fifoK, or u_filter and u_fifo in generate block K.
   - Every register bit entered after the start counts one cycle, the entry
     register included. An SRAM macro counts one cycle (the address is
     captured at its clock edge and the data leaves its outputs).
   - Data inputs are D, the enable and the synchronous reset of a register,
     and every SRAM pin but clk. Clock pins, asynchronous set and reset, and
     the scan pins SI and SE carry no stage. A clock gate ends a path.
-  - A path never enters a bank address register again, never passes a
-    second SRAM, and never passes a FIFO register other than the entry
-    where it ends. These rules leave out the replay and hold loops, which
-    carry no pair data.
+  - Between its ends a path passes only registers of the units that carry
+    the pair (u_store, u_stream0 and 1, u_home and the filters) and SRAM
+    macros. It never enters a bank address register again and never passes
+    a second SRAM. These rules leave out the control loops (status, the
+    sequencer's walk, hold and replay), which carry no pair data.
   - For filter K the figures are the least and the most cycles over all
     such paths into u_fifoK. Where registers form a loop on those paths the
     maximum counts every register of the loop, so it is an upper bound.
@@ -47,10 +49,16 @@ import sys
 import register_names
 import reuse
 
+# Filter K is the instance u_filterK, or u_filter inside generate block K.
 START = re.compile(r"(?:^|[./])u_sequencer[./](?:.*[./])?bank_addr[01]_")
-ENTRY = re.compile(r"(?:^|[./])u_fifo(\d+)[./](?:.*[./])?entry")
-FIFO = re.compile(r"(?:^|[./])u_fifo(\d+)[./]")
-FILTER = re.compile(r"(?:^|[./])u_filter(\d+)[./]")
+ENTRY = re.compile(r"(?:^|[./])(?:u_fifo(\d+)|\w+\[(\d+)\][./]u_fifo)[./](?:.*[./])?entry")
+FIFO = re.compile(r"(?:^|[./])(?:u_fifo(\d+)|\w+\[(\d+)\][./]u_fifo)[./]")
+FILTER = re.compile(r"(?:^|[./])(?:u_filter(\d+)|\w+\[(\d+)\][./]u_filter)[./]")
+DATA_PATH = re.compile(r"^(?:\w+\[\d+\][./])?(?:u_store|u_stream\d*|u_home|u_filter\d*)[./]")
+
+
+def index_of(found):
+    return int(found.group(1) if found.group(1) is not None else found.group(2))
 
 SRAM_TYPES = {"fakeram_256x64"}
 LIB_REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
@@ -218,6 +226,7 @@ class Design:
             cell_name = self.node_names[node][0]
             if aliases is not None and node[0] == "reg":
                 self.node_names[node] = [aliases.canonical(cell_name)]
+                self.unnamed += not aliases.known(cell_name)
             elif cell_name.startswith("$driver$"):
                 self.node_names[node] = [cell_name[len("$driver$"):]]
             elif cell_name.startswith("$") or re.fullmatch(r"_\d+_", cell_name):
@@ -375,12 +384,12 @@ def measure(design):
         for name in design.node_names[node]:
             found = FILTER.search(name)
             if found:
-                filters.add(int(found.group(1)))
+                filters.add(index_of(found))
         entry = design.matches(node, ENTRY)
         if entry:
-            entries[node] = int(entry.group(1))
-            fifos.add(int(entry.group(1)))
-        elif design.matches(node, FIFO):
+            entries[node] = index_of(entry)
+            fifos.add(index_of(entry))
+        elif node[0] == "reg" and not design.matches(node, DATA_PATH):
             blocked.add(node)
     if not filters:
         raise CheckError("no filter register (u_filterK) was found")
@@ -460,6 +469,7 @@ def measure(design):
             for state in component:
                 component_of[state] = number
         longest = {}
+        came_from = {}
         loops = []
         for number in reversed(range(len(components))):
             component = components[number]
@@ -474,11 +484,22 @@ def measure(design):
                 for before in reverse.get(state, ()):
                     if before in alive and component_of[before] != number and component_of[before] in longest:
                         candidate = longest[component_of[before]] + weight
-                        best = candidate if best is None else max(best, candidate)
+                        if best is None or candidate > best:
+                            best = candidate
+                            came_from[number] = component_of[before]
             if best is not None:
                 longest[number] = best
-        most = max(longest[component_of[goal]] for goal in goals if component_of[goal] in longest)
-        results[fifo] = (least, most, bool(loops))
+        ends = [component_of[goal] for goal in goals if component_of[goal] in longest]
+        last = max(ends, key=lambda number: longest[number])
+        most = longest[last]
+
+        # One longest path, by the first register of each component
+        path = []
+        number = last
+        while number is not None:
+            path.append(design.node_names[components[number][0][0]][0])
+            number = came_from.get(number)
+        results[fifo] = (least, most, bool(loops), list(reversed(path)))
         for component in loops:
             names = sorted({design.nodes[state[0]] for state in component})
             notes.append(f"filter {fifo}: {len(component)} register bits form a loop on the paths "
@@ -532,6 +553,8 @@ def main():
             aliases = register_names.Aliases(args.rtl_json, top)
         design = Design(json_path, top, aliases)
         print(f"read {json_path}: {len(design.cells)} cells, {len(design.nodes)} register bits and macros")
+        if design.unnamed:
+            print(f"note: {design.unnamed} register bits have no RTL name and are known by their nets or cells")
         results, filters, starts, notes = measure(design)
     except CheckError as error:
         print(f"FAIL latency: {error}")
@@ -542,27 +565,34 @@ def main():
 
     print(f"{starts} bank address register bits, {len(filters)} filters")
     print()
-    print(f"{'filter':<8}{'fifo':<10}{'min':>5}{'max':>5}")
+    print(f"{'filter':<8}{'min':>5}{'max':>5}")
     failures = []
     worst = 0
+    worst_path = []
     for fifo, result in sorted(results.items()):
         if fifo not in filters:
             failures.append(f"u_fifo{fifo} has no filter u_filter{fifo}")
             continue
         if result == "unnamed":
-            print(f"{fifo:<8}{'u_fifo' + str(fifo):<10}{'-':>5}{'-':>5}")
+            print(f"{fifo:<8}{'-':>5}{'-':>5}")
             failures.append(f"u_fifo{fifo} has no register named entry* (filter {fifo})")
             continue
         if result is None:
-            print(f"{fifo:<8}{'u_fifo' + str(fifo):<10}{'-':>5}{'-':>5}")
+            print(f"{fifo:<8}{'-':>5}{'-':>5}")
             failures.append(f"no path reaches the entry registers of u_fifo{fifo} (filter {fifo})")
             continue
-        least, most, bound = result
-        worst = max(worst, most)
-        print(f"{fifo:<8}{'u_fifo' + str(fifo):<10}{least:>5}{most:>5}{'  (bound)' if bound else ''}")
+        least, most, bound, path = result
+        if most > worst:
+            worst, worst_path = most, path
+        print(f"{fifo:<8}{least:>5}{most:>5}{'  (bound)' if bound else ''}")
         if most > args.limit:
             failures.append(f"filter {fifo} takes up to {most} cycles, which exceeds the limit of {args.limit} cycles")
     print()
+    if worst_path:
+        print(f"longest path, {worst} cycles:")
+        for name in worst_path:
+            print(f"  {name}")
+        print()
     for note in notes:
         print(f"note: {note}")
     print(f"latency_cycles {worst}")

@@ -27,7 +27,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("json", help="Yosys JSON written by latency.py")
     parser.add_argument("--top", default="psf")
-    parser.add_argument("--pattern", default=r"(?:^|[./$])u_filter\d+[./](?:.*[./])?stage1_",
+    parser.add_argument("--pattern", default=r"(?:^|[./$])(?:u_filter\d+|\w+\[\d+\][./]u_filter)[./](?:.*[./])?stage1_",
                         help="registers to delay (default: filter stage 1)")
     parser.add_argument("--stages", type=int, default=5)
     args = parser.parse_args()

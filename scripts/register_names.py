@@ -57,6 +57,9 @@ class Aliases:
                 index = start + (len(bits) - 1 - position if upto else position)
                 self.names[(net_name, index if len(bits) > 1 else None)] = owner[bit]
 
+    def known(self, name):
+        return split(name) in self.names
+
     def canonical(self, name):
         """The RTL register bit that a netlist flip-flop implements, else its own wire name."""
         wire, bit = split(name)

@@ -10,6 +10,7 @@ The stage groups are the D pins of these flip-flops, by their RTL names:
   stage 2   u_filterK ... stage2_*
   stage 3   u_filterK ... stage3_*
   stage 4   u_fifoK ... entry*   (the pair FIFO entries)
+(u_filter and u_fifo inside a generate block count as well).
 
 The slacks come either from scripts/stage_slack.tcl, run here in openroad
 on a database with the functional SDC at SS (with a SPEF, or with
@@ -32,11 +33,13 @@ import reuse
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 LIMIT_PS = 80.0
+FILTER = r"(?:^|[./])(?:u_filter\d+|\w+\[\d+\][./]u_filter)[./](?:.*[./])?"
+FIFO = r"(?:^|[./])(?:u_fifo\d+|\w+\[\d+\][./]u_fifo)[./](?:.*[./])?"
 GROUPS = (
-    (1, re.compile(r"(?:^|[./])u_filter\d+[./](?:.*[./])?stage1_")),
-    (2, re.compile(r"(?:^|[./])u_filter\d+[./](?:.*[./])?stage2_")),
-    (3, re.compile(r"(?:^|[./])u_filter\d+[./](?:.*[./])?stage3_")),
-    (4, re.compile(r"(?:^|[./])u_fifo\d+[./](?:.*[./])?entry")),
+    (1, re.compile(FILTER + "stage1_")),
+    (2, re.compile(FILTER + "stage2_")),
+    (3, re.compile(FILTER + "stage3_")),
+    (4, re.compile(FIFO + "entry")),
 )
 
 
