@@ -118,21 +118,14 @@ module psf_merge #(
     end
   end
 
-  // Lane picks
+  // Lane picks. Lane 1 takes the first candidate when lane 0 has no room.
   logic [1:0][FILTERS-1:0] pick;
+  logic [FILTERS-1:0]      lane1_choice;
 
-  always_comb begin
-    pick[0] = '0;
-    pick[1] = '0;
-    if (room[0]) begin
-      pick[0] = first_fifo;
-      if (room[1]) begin
-        pick[1] = second_fifo;
-      end
-    end else if (room[1]) begin
-      pick[1] = first_fifo;
-    end
-  end
+  assign lane1_choice = room[0] ? second_fifo : first_fifo;
+
+  assign pick[0] = room[0] ? first_fifo : '0;
+  assign pick[1] = room[1] ? lane1_choice : '0;
 
   assign fifo_pop = pick[0] | pick[1];
 
@@ -151,12 +144,18 @@ module psf_merge #(
 
   // At least one, two and three full FIFOs
   always_comb begin
-    full_seen = '0;
+    logic one;
+    logic two;
+    logic three;
+    one   = 1'b0;
+    two   = 1'b0;
+    three = 1'b0;
     for (int i = 0; i < FILTERS; i++) begin
-      full_seen[2] = full_seen[2] || (full_seen[1] && fifo_full[i]);
-      full_seen[1] = full_seen[1] || (full_seen[0] && fifo_full[i]);
-      full_seen[0] = full_seen[0] || fifo_full[i];
+      three = three || (two && fifo_full[i]);
+      two   = two || (one && fifo_full[i]);
+      one   = one || fifo_full[i];
     end
+    full_seen = {three, two, one};
   end
 
   assign urgent_partly  = |urgent_partly_fifo;
