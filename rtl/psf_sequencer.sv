@@ -1,0 +1,614 @@
+// ----------------------------------------------------------------------------
+// psf_sequencer.sv  Home cell walk and half-shell read schedule
+// ----------------------------------------------------------------------------
+
+module psf_sequencer #(
+  parameter int HOME_ATOMS = 4,
+  parameter int INDEX_BITS = $clog2(HOME_ATOMS)
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic                  hold,
+  input  logic                  start,
+  input  logic [3:0]            region,
+  input  logic [4:0]            home_first,
+  input  logic [4:0]            home_last,
+  input  logic [32*7-1:0]       counts,
+  output logic                  running,
+  output logic                  stall,
+  output logic                  bank_addr0_valid,
+  output logic [2:0]            bank_addr0_bank,
+  output logic [7:0]            bank_addr0_word,
+  output logic [4:0]            bank_addr0_cell,
+  output logic [5:0]            bank_addr0_offset,
+  output logic                  bank_addr0_home,
+  output logic                  bank_addr0_load,
+  output logic                  bank_addr0_capture,
+  output logic [INDEX_BITS-1:0] bank_addr0_index,
+  output logic                  bank_addr0_switch,
+  output logic                  bank_addr1_valid,
+  output logic [2:0]            bank_addr1_bank,
+  output logic [7:0]            bank_addr1_word,
+  output logic [4:0]            bank_addr1_cell,
+  output logic [5:0]            bank_addr1_offset
+);
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int ENTRIES = 13;
+  localparam int SLOTS   = 4;
+
+  // Offsets {dz, dy, dx} of list positions 1 to 13, two's complement
+  localparam logic [5:0] NEIGHBOR_OFFSET [ENTRIES] = '{
+    6'b01_11_11,
+    6'b01_11_01,
+    6'b01_01_11,
+    6'b01_01_01,
+    6'b00_01_11,
+    6'b00_01_01,
+    6'b01_00_01,
+    6'b01_00_11,
+    6'b01_00_00,
+    6'b01_01_00,
+    6'b00_01_00,
+    6'b01_11_00,
+    6'b00_00_01
+  };
+
+  typedef enum logic [1:0] {
+    IDLE,
+    FIND,
+    BUILD,
+    BATCH
+  } state_t;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  function automatic logic [3:0] first_entry(input logic [ENTRIES-1:0] mask);
+    first_entry = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (mask[e]) begin
+        first_entry = 4'(e);
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] last_entry(input logic [ENTRIES-1:0] mask);
+    last_entry = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (mask[e]) begin
+        last_entry = 4'(e);
+      end
+    end
+  endfunction
+
+  function automatic logic [4:0] first_cell(input logic [31:0] mask);
+    first_cell = '0;
+    for (int c = 31; c >= 0; c--) begin
+      if (mask[c]) begin
+        first_cell = 5'(c);
+      end
+    end
+  endfunction
+
+  // Signed unit offset times a coordinate stride, modulo 32
+  function automatic logic [4:0] scaled(input logic [1:0] offset, input logic [4:0] stride);
+    scaled = ({5{offset[0]}} & stride) ^ {5{offset[1]}};
+    scaled = scaled + 5'(offset[1]);
+  endfunction
+
+  // ==========================================================================
+  // Region shape
+  // ==========================================================================
+
+  // Bit 0 of x, y and z sits at cell index bits 0, y_step and z_step. Those
+  // three bits give the bank, and the two remaining bits, in order, give the
+  // cell's place within its bank.
+  logic [4:0] y_step;
+  logic [4:0] z_step;
+  logic [4:0] x_mask;
+  logic [4:0] y_mask;
+  logic [4:0] z_mask;
+  logic [4:0] in_bank_mask;
+  logic [4:0] in_bank_low;
+
+  assign y_step       = 5'd1 << region[1:0];
+  assign z_step       = 5'd1 << ({1'b0, region[1:0]} + {1'b0, region[3:2]});
+  assign x_mask       = y_step - 5'd1;
+  assign y_mask       = z_step - y_step;
+  assign z_mask       = ~(z_step - 5'd1);
+  assign in_bank_mask = ~(5'd1 | y_step | z_step);
+  assign in_bank_low  = in_bank_mask & (~in_bank_mask + 5'd1);
+
+  function automatic logic [2:0] cell_bank(input logic [4:0] index, input logic [4:0] y_bit, input logic [4:0] z_bit);
+    cell_bank = {|(index & z_bit), |(index & y_bit), index[0]};
+  endfunction
+
+  function automatic logic [1:0] cell_in_bank(input logic [4:0] index, input logic [4:0] keep, input logic [4:0] keep_low);
+    cell_in_bank = {|(index & keep & ~keep_low), |(index & keep_low)};
+  endfunction
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+
+  state_t                  state;
+  logic [5:0]              home_cursor;
+  logic [4:0]              home_cell;
+  logic [6:0]              home_count;
+  logic [6:0]              capture_base;
+  logic [3:0]              build_entry;
+  logic                    load_active;
+  logic [INDEX_BITS-1:0]   load_cursor;
+  logic                    batch_first;
+  logic [1:0]              phase [2];
+
+  // Cell list of the current home cell, list positions 1 to 13
+  logic [ENTRIES-1:0]      entry_present;
+  logic [4:0]              entry_cell [ENTRIES];
+  logic [1:0]              entry_in_bank [ENTRIES];
+  logic [2:0]              entry_bank [ENTRIES];
+  logic [5:0]              entry_last [ENTRIES];
+
+  // Open cells: slots 0 and 1 belong to stream 0, slots 2 and 3 to stream 1
+  logic [SLOTS-1:0]        slot_open;
+  logic [SLOTS-1:0]        slot_home;
+  logic [4:0]              slot_cell [SLOTS];
+  logic [1:0]              slot_in_bank [SLOTS];
+  logic [2:0]              slot_bank [SLOTS];
+  logic [5:0]              slot_offset [SLOTS];
+  logic [5:0]              slot_cursor [SLOTS];
+  logic [5:0]              slot_last [SLOTS];
+  logic [ENTRIES-1:0]      unclaimed;
+
+  // ==========================================================================
+  // Home cell search
+  // ==========================================================================
+
+  logic [31:0] candidate;
+  logic        home_found;
+  logic [4:0]  next_home;
+  logic [6:0]  next_count;
+
+  always_comb begin
+    for (int c = 0; c < 32; c++) begin
+      candidate[c] = (|counts[7*c +: 7]) && (6'(c) >= home_cursor) && (5'(c) <= home_last);
+    end
+  end
+
+  assign home_found = |candidate;
+  assign next_home  = first_cell(candidate);
+  assign next_count = counts[7*next_home +: 7];
+
+  // ==========================================================================
+  // Cell list build, one entry per cycle
+  // ==========================================================================
+
+  logic [2:0] home_bank;
+  logic [1:0] home_in_bank;
+  logic [5:0] build_offset;
+  logic       build_inside;
+  logic [4:0] build_cell;
+  logic [6:0] build_count;
+
+  assign home_bank    = cell_bank(home_cell, y_step, z_step);
+  assign home_in_bank = cell_in_bank(home_cell, in_bank_mask, in_bank_low);
+  assign build_offset = NEIGHBOR_OFFSET[build_entry];
+
+  assign build_inside = !(build_offset[1:0] == 2'b11 && (home_cell & x_mask) == 5'd0)
+                     && !(build_offset[1:0] == 2'b01 && (home_cell & x_mask) == x_mask)
+                     && !(build_offset[3:2] == 2'b11 && (home_cell & y_mask) == 5'd0)
+                     && !(build_offset[3:2] == 2'b01 && (home_cell & y_mask) == y_mask)
+                     && !(build_offset[5:4] == 2'b01 && (home_cell & z_mask) == z_mask);
+
+  assign build_cell  = home_cell
+                     + scaled(build_offset[1:0], 5'd1)
+                     + scaled(build_offset[3:2], y_step)
+                     + scaled(build_offset[5:4], z_step);
+  assign build_count = counts[7*build_cell +: 7];
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic entry_clk;
+
+    psf_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (!hold && state == BUILD && build_entry == 4'(e)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    logic       present;
+    logic [4:0] index;
+    logic [1:0] in_bank;
+    logic [2:0] bank;
+    logic [5:0] last;
+
+    always_ff @(posedge entry_clk) begin
+      present <= build_inside && build_count != 7'd0;
+      index   <= build_cell;
+      in_bank <= cell_in_bank(build_cell, in_bank_mask, in_bank_low);
+      bank    <= cell_bank(build_cell, y_step, z_step);
+      last    <= 6'(build_count - 7'd1);
+    end
+
+    assign entry_present[e] = present;
+    assign entry_cell[e]    = index;
+    assign entry_in_bank[e] = in_bank;
+    assign entry_bank[e]    = bank;
+    assign entry_last[e]    = last;
+  end
+
+  // ==========================================================================
+  // Batch start
+  // ==========================================================================
+
+  // Opening order: stream 0, stream 1, stream 0, stream 1. Stream 0's first
+  // cell is the home entry when the batch has one.
+  logic               next_exists;
+  logic               next_has_home;
+  logic [3:0]         list_first;
+  logic [3:0]         list_second;
+  logic [3:0]         list_last;
+  logic [3:0]         list_second_last;
+  logic [3:0]         list_size;
+  logic               list_one;
+  logic               list_two;
+  logic               list_three;
+  logic               list_four;
+  logic [ENTRIES-1:0] opened;
+
+  assign next_exists   = capture_base < home_count;
+  assign next_has_home = capture_base + 7'd1 < home_count;
+
+  assign list_first       = first_entry(entry_present);
+  assign list_second      = first_entry(entry_present & ~(ENTRIES'(1) << list_first));
+  assign list_last        = last_entry(entry_present);
+  assign list_second_last = last_entry(entry_present & ~(ENTRIES'(1) << list_last));
+
+  always_comb begin
+    list_size = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      list_size = list_size + 4'(entry_present[e]);
+    end
+  end
+
+  assign list_one   = list_size >= 4'd1;
+  assign list_two   = list_size >= 4'd2;
+  assign list_three = list_size >= 4'd3;
+  assign list_four  = list_size >= 4'd4;
+
+  assign opened = (ENTRIES'(1) << list_first)
+                | (ENTRIES'(1) << list_last)
+                | (ENTRIES'(!next_has_home && list_three) << list_second)
+                | (ENTRIES'(next_has_home ? list_three : list_four) << list_second_last);
+
+  // ==========================================================================
+  // Issue
+  // ==========================================================================
+
+  logic [1:0]         request;
+  logic [1:0]         pick_second;
+  logic [1:0]         issue;
+  logic [1:0]         closing;
+  logic [1:0]         older_second;
+  logic [1:0]         take;
+  logic [SLOTS-1:0]   picked;
+  logic [SLOTS-1:0]   remains;
+  logic [2:0]         read_bank [2];
+  logic [1:0]         read_in_bank [2];
+  logic [4:0]         read_cell [2];
+  logic [5:0]         read_offset [2];
+  logic [5:0]         read_cursor [2];
+  logic [5:0]         read_last [2];
+  logic               read_home;
+  logic               conflict;
+  logic [3:0]         front;
+  logic [3:0]         back;
+  logic               single;
+  logic               batch_end;
+  logic               start_batch;
+  logic [6:0]         capture_offset;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      request[s]     = state == BATCH && (slot_open[2*s] || slot_open[2*s+1]);
+      pick_second[s] = slot_open[2*s+1] && (!slot_open[2*s] || (slot_home[2*s] ? phase[s] != 2'd0 : phase[s][0] ^ older_second[s]));
+      read_bank[s]    = slot_bank[2*s + int'(pick_second[s])];
+      read_in_bank[s] = slot_in_bank[2*s + int'(pick_second[s])];
+      read_cell[s]    = slot_cell[2*s + int'(pick_second[s])];
+      read_offset[s]  = slot_offset[2*s + int'(pick_second[s])];
+      read_cursor[s]  = slot_cursor[2*s + int'(pick_second[s])];
+      read_last[s]    = slot_last[2*s + int'(pick_second[s])];
+    end
+  end
+
+  assign read_home = slot_home[0] && !pick_second[0];
+
+  // Stream 1 waits when both streams address one bank
+  assign conflict = request[0] && request[1] && read_bank[0] == read_bank[1];
+  assign issue[0] = request[0];
+  assign issue[1] = request[1] && !conflict;
+
+  assign front  = first_entry(unclaimed);
+  assign back   = last_entry(unclaimed);
+  assign single = front == back;
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      closing[s]     = issue[s] && read_cursor[s] == read_last[s];
+      picked[2*s]    = issue[s] && !pick_second[s];
+      picked[2*s+1]  = issue[s] && pick_second[s];
+    end
+  end
+
+  // A finished cell is replaced at once from the stream's own end. Stream 0
+  // wins the list_last cell when both streams finish one in the same cycle.
+  assign take[0] = closing[0] && |unclaimed;
+  assign take[1] = closing[1] && |unclaimed && !(single && take[0]);
+
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      remains[k] = slot_open[k] && !(picked[k] && closing[k/2] && !take[k/2]);
+    end
+  end
+
+  assign batch_end   = state == BATCH && !(|remains);
+  assign start_batch = batch_end && next_exists;
+
+  assign capture_offset = {1'b0, read_cursor[0]} - capture_base;
+
+  // ==========================================================================
+  // Open cell registers
+  // ==========================================================================
+
+  // Slot 0 opens the home entry when the batch has one. A cell taken later
+  // comes from the front for stream 0 and from the back for stream 1.
+  logic [SLOTS-1:0] start_open;
+  logic [3:0]       start_entry [SLOTS];
+  logic [3:0]       take_entry [2];
+
+  assign start_open[0]  = next_has_home || list_one;
+  assign start_open[1]  = next_has_home ? list_two : list_three;
+  assign start_open[2]  = next_has_home ? list_one : list_two;
+  assign start_open[3]  = next_has_home ? list_three : list_four;
+  assign start_entry[0] = list_first;
+  assign start_entry[1] = next_has_home ? list_first : list_second;
+  assign start_entry[2] = list_last;
+  assign start_entry[3] = list_second_last;
+  assign take_entry[0]  = front;
+  assign take_entry[1]  = back;
+
+  for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    logic       slot_clk;
+    logic       slot_load;
+    logic [3:0] load_entry;
+    logic       home_load;
+
+    assign slot_load  = take[k/2] && picked[k];
+    assign load_entry = start_batch ? start_entry[k] : take_entry[k/2];
+    assign home_load  = start_batch && k == 0 && next_has_home;
+
+    psf_clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (!hold && (start_batch || slot_load || picked[k])),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    logic       home;
+    logic [4:0] index;
+    logic [1:0] in_bank;
+    logic [2:0] bank;
+    logic [5:0] offset;
+    logic [5:0] cursor;
+    logic [5:0] last;
+
+    always_ff @(posedge slot_clk) begin
+      if (home_load) begin
+        home    <= 1'b1;
+        index   <= home_cell;
+        in_bank <= home_in_bank;
+        bank    <= home_bank;
+        offset  <= '0;
+        cursor  <= 6'(capture_base + 7'd1);
+        last    <= 6'(home_count - 7'd1);
+      end else if (start_batch || slot_load) begin
+        home    <= 1'b0;
+        index   <= entry_cell[load_entry];
+        in_bank <= entry_in_bank[load_entry];
+        bank    <= entry_bank[load_entry];
+        offset  <= NEIGHBOR_OFFSET[load_entry];
+        cursor  <= '0;
+        last    <= entry_last[load_entry];
+      end else begin
+        cursor  <= cursor + 6'd1;
+      end
+    end
+
+    assign slot_home[k]    = home;
+    assign slot_cell[k]    = index;
+    assign slot_in_bank[k] = in_bank;
+    assign slot_bank[k]    = bank;
+    assign slot_offset[k]  = offset;
+    assign slot_cursor[k]  = cursor;
+    assign slot_last[k]    = last;
+  end
+
+  // ==========================================================================
+  // Control registers
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state       <= IDLE;
+      load_active <= 1'b0;
+      batch_first <= 1'b0;
+      slot_open   <= '0;
+      unclaimed   <= '0;
+    end else if (!hold) begin
+      case (state)
+        IDLE: begin
+          if (start) begin
+            state <= FIND;
+          end
+        end
+        FIND: begin
+          state <= home_found ? BUILD : IDLE;
+        end
+        BUILD: begin
+          if (build_entry == 4'(ENTRIES - 1)) begin
+            state <= BATCH;
+          end
+        end
+        BATCH: begin
+          if (batch_end && !next_exists) begin
+            state <= FIND;
+          end
+        end
+      endcase
+
+      // The sweep holds at most five reads and always ends within the
+      // thirteen cycles of the list build.
+      if (state == FIND) begin
+        load_active <= home_found;
+      end else if (load_cursor == INDEX_BITS'(HOME_ATOMS - 1) || 7'(load_cursor) == home_count - 7'd1) begin
+        load_active <= 1'b0;
+      end
+
+      batch_first <= start_batch;
+
+      slot_open <= start_batch ? start_open : remains;
+
+      if (start_batch) begin
+        unclaimed <= entry_present & ~opened;
+      end else begin
+        unclaimed <= unclaimed & ~(take[0] ? ENTRIES'(1) << front : '0) & ~(take[1] ? ENTRIES'(1) << back : '0);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Walk registers
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      if (state == IDLE) begin
+        home_cursor <= {1'b0, home_first};
+      end
+
+      if (state == FIND) begin
+        home_cell    <= next_home;
+        home_count   <= next_count;
+        home_cursor  <= {1'b0, next_home} + 6'd1;
+        capture_base <= '0;
+        build_entry  <= '0;
+        load_cursor  <= '0;
+      end
+
+      if (state == BUILD) begin
+        build_entry <= build_entry + 4'd1;
+        load_cursor <= load_cursor + INDEX_BITS'(1);
+      end
+
+      if (start_batch) begin
+        capture_base <= capture_base + 7'(HOME_ATOMS);
+      end
+
+      for (int s = 0; s < 2; s++) begin
+        if (start_batch) begin
+          phase[s] <= '0;
+        end else if (issue[s]) begin
+          phase[s] <= phase[s] + 2'd1;
+        end
+      end
+
+      // The older of two open cells leads the alternation.
+      for (int s = 0; s < 2; s++) begin
+        if (start_batch) begin
+          older_second[s] <= 1'b0;
+        end else if (take[s]) begin
+          older_second[s] <= !pick_second[s];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Bank address registers (pipeline edge 0)
+  // ==========================================================================
+
+  logic bank_addr0_clk;
+  logic bank_addr1_clk;
+  logic load_issue;
+
+  assign load_issue = load_active;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_addr0_valid <= 1'b0;
+      bank_addr1_valid <= 1'b0;
+    end else if (!hold) begin
+      bank_addr0_valid <= issue[0] || load_issue;
+      bank_addr1_valid <= issue[1];
+    end
+  end
+
+  psf_clock_gate u_bank_addr0_gate (
+    .clk     (clk),
+    .enable  (!hold && (issue[0] || load_issue)),
+    .scan_en (scan_en),
+    .gclk    (bank_addr0_clk)
+  );
+
+  always_ff @(posedge bank_addr0_clk) begin
+    if (load_issue) begin
+      bank_addr0_bank    <= home_bank;
+      bank_addr0_word    <= {home_in_bank, 6'(load_cursor)};
+      bank_addr0_cell    <= home_cell;
+      bank_addr0_offset  <= '0;
+      bank_addr0_home    <= 1'b1;
+      bank_addr0_load    <= 1'b1;
+      bank_addr0_capture <= 1'b1;
+      bank_addr0_index   <= load_cursor;
+      bank_addr0_switch  <= 1'b0;
+    end else begin
+      bank_addr0_bank    <= read_bank[0];
+      bank_addr0_word    <= {read_in_bank[0], read_cursor[0]};
+      bank_addr0_cell    <= read_cell[0];
+      bank_addr0_offset  <= read_offset[0];
+      bank_addr0_home    <= read_home;
+      bank_addr0_load    <= 1'b0;
+      bank_addr0_capture <= read_home && capture_offset < 7'(HOME_ATOMS);
+      bank_addr0_index   <= capture_offset[INDEX_BITS-1:0];
+      bank_addr0_switch  <= batch_first;
+    end
+  end
+
+  psf_clock_gate u_bank_addr1_gate (
+    .clk     (clk),
+    .enable  (!hold && issue[1]),
+    .scan_en (scan_en),
+    .gclk    (bank_addr1_clk)
+  );
+
+  always_ff @(posedge bank_addr1_clk) begin
+    bank_addr1_bank   <= read_bank[1];
+    bank_addr1_word   <= {read_in_bank[1], read_cursor[1]};
+    bank_addr1_cell   <= read_cell[1];
+    bank_addr1_offset <= read_offset[1];
+  end
+
+  // ==========================================================================
+  // Status
+  // ==========================================================================
+
+  assign running = state != IDLE || bank_addr0_valid || bank_addr1_valid;
+  assign stall   = conflict && !hold;
+
+endmodule
