@@ -31,7 +31,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=partial", "+test=uneven", "+test=backpressure",
+                 "+test=reset_core", "+test=reset_start", "+test=reset_config",
+                 "+test=handover", "+test=config", "+test=shapes"]
   },
   "spec": "doc/spec.rst",
   "model": "model/psf_model.py",
