@@ -311,7 +311,10 @@ The following table gives what each reset alone does.
 9.1 Control transfers across a reset
 ------------------------------------
 
-While either domain is in reset the control port performs no transfer.
+While either domain is in reset the control port takes no new request and
+``csr_ack`` does not rise. The core performs no access while the core is in
+reset. A request that had reached the core before a configuration reset is
+performed by the core even while that reset lasts.
 
 A core reset clears the core side of the crossing only while the request
 seen in the core is low. A transfer whose request reached the core before the
