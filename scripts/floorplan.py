@@ -277,6 +277,19 @@ def check_srams(facts, settings, verdict):
     except (KeyError, ValueError):
         verdict.rule("keep-out", False, "no halo", "MACRO_ROWS_HALO_X and MACRO_ROWS_HALO_Y are not set as numbers")
         return
+    # Cells off the row grid are not legalized yet (global placement), and
+    # legalization puts them into rows, so the rows carry the keep-out there.
+    spans = collections.defaultdict(list)
+    for row in facts["row"]:
+        spans[round(row[1], 3)].append((row[0], row[2]))
+
+    def on_a_row(box):
+        return any(x0 - EPSILON <= box[0] and box[2] <= x1 + EPSILON for x0, x1 in spans.get(round(box[1], 3), ()))
+
+    placed = [inst for inst in facts["inst"] if inst["status"] != "NONE"]
+    legal = [inst for inst in placed if on_a_row(inst["box"])]
+    if len(legal) < len(placed):
+        verdict.note(f"{len(placed) - len(legal)} cells are not legalized yet, so only the rows and the legal cells were held to the keep-out")
     intruders = []
     for macro in macros:
         x0, y0, x1, y1 = macro["box"]
@@ -285,8 +298,8 @@ def check_srams(facts, settings, verdict):
             if overlaps(row, zone):
                 intruders.append(f"a row at y {row[1]:.3f} near {macro['name']}")
                 break
-        for inst in facts["inst"]:
-            if inst["status"] != "NONE" and overlaps(inst["box"], zone):
+        for inst in legal:
+            if overlaps(inst["box"], zone):
                 intruders.append(f"{inst['name']} near {macro['name']}")
                 break
     verdict.rule("keep-out", halo_x > 0 and halo_y > 0 and not intruders, f"halo {halo_x:g} x {halo_y:g} um",
@@ -419,7 +432,7 @@ def main():
     failed = [row for row in verdict.rows if not row[1]]
     if failed:
         for name, _, measured, detail in failed:
-            print(f"FAIL floorplan: {name}: {detail or measured}")
+            print(f"FAIL floorplan: {name}: {measured}{'; ' + detail if detail else ''}")
         return 1
     print(f"PASS floorplan: {len(verdict.rows)} rules hold")
     return 0

@@ -20,7 +20,8 @@ that signoff writes for a mode and corner (build/signoff/NAME/timing/func/
 CORNER/sta.tsv), whose setup rows list every endpoint. With --rtl-json the
 flip-flops are named as the RTL declares them (scripts/register_names.py).
 
-Every group must have endpoints, all of them constrained."""
+Every group must have endpoints, all of them constrained. A flip-flop whose
+D pin is a constant has no path and is only reported."""
 
 import argparse
 import os
@@ -82,7 +83,7 @@ def read_report(path):
             fields = text.split("\t") if "\t" in text else text.split()
             if fields[0] == "endpoint" and len(fields) == 3:
                 kind = kind or "own"
-                value = None if fields[2] == "unconstrained" else float(fields[2])
+                value = fields[2] if fields[2] in ("unconstrained", "constant") else float(fields[2])
                 endpoints.append((fields[1], value))
             elif "\t" in text:
                 # signoff's facts: only setup rows at a register's D pin are read
@@ -143,12 +144,15 @@ def main():
 
     groups = {stage: [] for stage, _ in GROUPS}
     unconstrained = {stage: [] for stage, _ in GROUPS}
+    constant = {stage: [] for stage, _ in GROUPS}
     for instance, slack in endpoints:
         name = aliases.canonical(instance)
         for stage, pattern in GROUPS:
             if pattern.search(name):
-                if slack is None:
+                if slack == "unconstrained":
                     unconstrained[stage].append(name)
+                elif slack == "constant":
+                    constant[stage].append(name)
                 else:
                     groups[stage].append((slack, name))
                 break
@@ -168,6 +172,9 @@ def main():
         if unconstrained[stage]:
             failures.append(f"stage {stage} has {len(unconstrained[stage])} unconstrained endpoints, e.g. {unconstrained[stage][0]}")
     print()
+    for stage, names in constant.items():
+        if names:
+            print(f"note: stage {stage} has {len(names)} flip-flops with a constant D pin, which are not timed, e.g. {names[0]}")
     if len(worst) == len(GROUPS):
         spread = max(worst.values()) - min(worst.values())
         print(f"stage_spread_ps {spread:.1f}")

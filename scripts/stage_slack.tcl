@@ -80,6 +80,8 @@ foreach pin [all_registers -data_pins] {
   set slack [get_property $pin slack_max]
   if {[string is double -strict $slack] && abs($slack) < 1e9} {
     puts $out [format "endpoint %s %.2f" $instance [expr {$slack * $to_ps}]]
+  } elseif {[sta::pin_sim_logic_value $pin] in {0 1}} {
+    puts $out "endpoint $instance constant"
   } else {
     puts $out "endpoint $instance unconstrained"
   }

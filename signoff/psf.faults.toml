@@ -80,7 +80,10 @@ set odb build/flow/results/asap7/psf/base/3_3_place_gp.odb
 read_db $odb
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x64" && [$inst getOrient] eq "MY"} {
+    set status [$inst getPlacementStatus]
+    $inst setPlacementStatus PLACED
     $inst setOrient R0
+    $inst setPlacementStatus $status
     break
   }
 }
