@@ -102,6 +102,11 @@ module psf_sequencer #(
     scaled = scaled + 5'(offset[1]);
   endfunction
 
+  // Cell index step of a neighbor offset {dz, dy, dx}, modulo 32
+  function automatic logic [4:0] neighbor_step(input logic [5:0] offset, input logic [4:0] y_stride, input logic [4:0] z_stride);
+    neighbor_step = scaled(offset[1:0], 5'd1) + scaled(offset[3:2], y_stride) + scaled(offset[5:4], z_stride);
+  endfunction
+
   // ==========================================================================
   // Region shape
   // ==========================================================================
@@ -142,7 +147,11 @@ module psf_sequencer #(
   logic [4:0]              home_cell;
   logic [6:0]              home_count;
   logic [6:0]              capture_base;
+  logic                    next_exists;
+  logic                    next_has_home;
   logic [3:0]              build_entry;
+  logic [5:0]              build_offset;
+  logic [4:0]              build_step;
   logic                    load_active;
   logic [INDEX_BITS-1:0]   load_cursor;
   logic                    batch_first;
@@ -163,7 +172,6 @@ module psf_sequencer #(
   logic [2:0]              slot_bank [SLOTS];
   logic [5:0]              slot_offset [SLOTS];
   logic [5:0]              slot_cursor [SLOTS];
-  logic [5:0]              slot_last [SLOTS];
   logic [ENTRIES-1:0]      unclaimed;
 
   // ==========================================================================
@@ -191,14 +199,12 @@ module psf_sequencer #(
 
   logic [2:0] home_bank;
   logic [1:0] home_in_bank;
-  logic [5:0] build_offset;
   logic       build_inside;
   logic [4:0] build_cell;
   logic [6:0] build_count;
 
   assign home_bank    = cell_bank(home_cell, y_step, z_step);
   assign home_in_bank = cell_in_bank(home_cell, in_bank_mask, in_bank_low);
-  assign build_offset = NEIGHBOR_OFFSET[build_entry];
 
   assign build_inside = !(build_offset[1:0] == 2'b11 && (home_cell & x_mask) == 5'd0)
                      && !(build_offset[1:0] == 2'b01 && (home_cell & x_mask) == x_mask)
@@ -206,10 +212,7 @@ module psf_sequencer #(
                      && !(build_offset[3:2] == 2'b01 && (home_cell & y_mask) == y_mask)
                      && !(build_offset[5:4] == 2'b01 && (home_cell & z_mask) == z_mask);
 
-  assign build_cell  = home_cell
-                     + scaled(build_offset[1:0], 5'd1)
-                     + scaled(build_offset[3:2], y_step)
-                     + scaled(build_offset[5:4], z_step);
+  assign build_cell  = home_cell + build_step;
   assign build_count = counts[7*build_cell +: 7];
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
@@ -249,8 +252,6 @@ module psf_sequencer #(
 
   // Opening order: stream 0, stream 1, stream 0, stream 1. Stream 0's first
   // cell is the home entry when the batch has one.
-  logic               next_exists;
-  logic               next_has_home;
   logic [3:0]         list_first;
   logic [3:0]         list_second;
   logic [3:0]         list_last;
@@ -262,8 +263,6 @@ module psf_sequencer #(
   logic               list_four;
   logic [ENTRIES-1:0] opened;
 
-  assign next_exists   = capture_base < home_count;
-  assign next_has_home = capture_base + 7'd1 < home_count;
 
   assign list_first       = first_entry(entry_present);
   assign list_second      = first_entry(entry_present & ~(ENTRIES'(1) << list_first));
@@ -297,15 +296,16 @@ module psf_sequencer #(
   logic [1:0]         closing;
   logic [1:0]         older_second;
   logic [1:0]         take;
+  logic [1:0]         stream_done;
   logic [SLOTS-1:0]   picked;
-  logic [SLOTS-1:0]   remains;
+  logic [SLOTS-1:0]   slot_at_last;
   logic [2:0]         read_bank [2];
   logic [1:0]         read_in_bank [2];
   logic [4:0]         read_cell [2];
   logic [5:0]         read_offset [2];
   logic [5:0]         read_cursor [2];
-  logic [5:0]         read_last [2];
   logic               read_home;
+  logic [1:0][1:0]    bank_match;
   logic               conflict;
   logic [3:0]         front;
   logic [3:0]         back;
@@ -316,48 +316,58 @@ module psf_sequencer #(
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      request[s]     = state == BATCH && (slot_open[2*s] || slot_open[2*s+1]);
-      pick_second[s] = slot_open[2*s+1] && (!slot_open[2*s] || (slot_home[2*s] ? phase[s] != 2'd0 : phase[s][0] ^ older_second[s]));
+      request[s]      = state == BATCH && (slot_open[2*s] || slot_open[2*s+1]);
+      pick_second[s]  = slot_open[2*s+1] && (!slot_open[2*s] || (slot_home[2*s] ? phase[s] != 2'd0 : phase[s][0] ^ older_second[s]));
       read_bank[s]    = slot_bank[2*s + int'(pick_second[s])];
       read_in_bank[s] = slot_in_bank[2*s + int'(pick_second[s])];
       read_cell[s]    = slot_cell[2*s + int'(pick_second[s])];
       read_offset[s]  = slot_offset[2*s + int'(pick_second[s])];
       read_cursor[s]  = slot_cursor[2*s + int'(pick_second[s])];
-      read_last[s]    = slot_last[2*s + int'(pick_second[s])];
     end
   end
 
   assign read_home = slot_home[0] && !pick_second[0];
 
-  // Stream 1 waits when both streams address one bank
-  assign conflict = request[0] && request[1] && read_bank[0] == read_bank[1];
+  // Stream 1 waits when both streams address one bank. The four bank
+  // comparisons do not wait for the picks.
+  always_comb begin
+    for (int a = 0; a < 2; a++) begin
+      for (int b = 0; b < 2; b++) begin
+        bank_match[a][b] = slot_bank[a] == slot_bank[2+b];
+      end
+    end
+  end
+
+  assign conflict = request[0] && request[1] && bank_match[pick_second[0]][pick_second[1]];
   assign issue[0] = request[0];
   assign issue[1] = request[1] && !conflict;
 
-  assign front  = first_entry(unclaimed);
-  assign back   = last_entry(unclaimed);
-  assign single = front == back;
-
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      closing[s]     = issue[s] && read_cursor[s] == read_last[s];
-      picked[2*s]    = issue[s] && !pick_second[s];
-      picked[2*s+1]  = issue[s] && pick_second[s];
+      closing[s]    = issue[s] && slot_at_last[2*s + int'(pick_second[s])];
+      picked[2*s]   = issue[s] && !pick_second[s];
+      picked[2*s+1] = issue[s] && pick_second[s];
     end
   end
 
   // A finished cell is replaced at once from the stream's own end. Stream 0
-  // wins the list_last cell when both streams finish one in the same cycle.
+  // wins the last cell when both streams finish one in the same cycle.
+  assign front  = first_entry(unclaimed);
+  assign back   = last_entry(unclaimed);
+  assign single = front == back;
+
   assign take[0] = closing[0] && |unclaimed;
   assign take[1] = closing[1] && |unclaimed && !(single && take[0]);
 
+  // The batch ends when no cell is left and each stream issues the last read
+  // of its only open cell, or has none.
   always_comb begin
-    for (int k = 0; k < SLOTS; k++) begin
-      remains[k] = slot_open[k] && !(picked[k] && closing[k/2] && !take[k/2]);
+    for (int s = 0; s < 2; s++) begin
+      stream_done[s] = !(slot_open[2*s] || slot_open[2*s+1]) || (slot_open[2*s] != slot_open[2*s+1] && closing[s]);
     end
   end
 
-  assign batch_end   = state == BATCH && !(|remains);
+  assign batch_end   = state == BATCH && unclaimed == '0 && stream_done[0] && stream_done[1];
   assign start_batch = batch_end && next_exists;
 
   assign capture_offset = {1'b0, read_cursor[0]} - capture_base;
@@ -366,10 +376,18 @@ module psf_sequencer #(
   // Open cell registers
   // ==========================================================================
 
-  // Slot 0 opens the home entry when the batch has one. A cell taken later
-  // comes from the front for stream 0 and from the back for stream 1.
+  // Contents for a batch start and for a take are looked up from registered
+  // indices, so the late start and take decisions only pick among them.
   logic [SLOTS-1:0] start_open;
   logic [3:0]       start_entry [SLOTS];
+  logic [SLOTS-1:0] start_home;
+  logic [4:0]       start_cell [SLOTS];
+  logic [1:0]       start_in_bank [SLOTS];
+  logic [2:0]       start_bank [SLOTS];
+  logic [5:0]       start_offset [SLOTS];
+  logic [5:0]       start_cursor [SLOTS];
+  logic [5:0]       start_last [SLOTS];
+  logic [SLOTS-1:0] start_at_last;
   logic [3:0]       take_entry [2];
 
   assign start_open[0]  = next_has_home || list_one;
@@ -383,23 +401,35 @@ module psf_sequencer #(
   assign take_entry[0]  = front;
   assign take_entry[1]  = back;
 
+  // Slot 0 opens the home entry when the batch has one.
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      start_home[k]    = 1'b0;
+      start_cell[k]    = entry_cell[start_entry[k]];
+      start_in_bank[k] = entry_in_bank[start_entry[k]];
+      start_bank[k]    = entry_bank[start_entry[k]];
+      start_offset[k]  = NEIGHBOR_OFFSET[start_entry[k]];
+      start_cursor[k]  = '0;
+      start_last[k]    = entry_last[start_entry[k]];
+      start_at_last[k] = entry_last[start_entry[k]] == 6'd0;
+    end
+    if (next_has_home) begin
+      start_home[0]    = 1'b1;
+      start_cell[0]    = home_cell;
+      start_in_bank[0] = home_in_bank;
+      start_bank[0]    = home_bank;
+      start_offset[0]  = '0;
+      start_cursor[0]  = 6'(capture_base + 7'd1);
+      start_last[0]    = 6'(home_count - 7'd1);
+      start_at_last[0] = capture_base + 7'd2 == home_count;
+    end
+  end
+
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
+    localparam int STREAM = k / 2;
+
     logic       slot_clk;
     logic       slot_load;
-    logic [3:0] load_entry;
-    logic       home_load;
-
-    assign slot_load  = take[k/2] && picked[k];
-    assign load_entry = start_batch ? start_entry[k] : take_entry[k/2];
-    assign home_load  = start_batch && k == 0 && next_has_home;
-
-    psf_clock_gate u_slot_gate (
-      .clk     (clk),
-      .enable  (!hold && (start_batch || slot_load || picked[k])),
-      .scan_en (scan_en),
-      .gclk    (slot_clk)
-    );
-
     logic       home;
     logic [4:0] index;
     logic [1:0] in_bank;
@@ -407,26 +437,39 @@ module psf_sequencer #(
     logic [5:0] offset;
     logic [5:0] cursor;
     logic [5:0] last;
+    logic       at_last;
+
+    assign slot_load = take[STREAM] && picked[k];
+
+    psf_clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (!hold && (start_batch || picked[k])),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
 
     always_ff @(posedge slot_clk) begin
-      if (home_load) begin
-        home    <= 1'b1;
-        index   <= home_cell;
-        in_bank <= home_in_bank;
-        bank    <= home_bank;
-        offset  <= '0;
-        cursor  <= 6'(capture_base + 7'd1);
-        last    <= 6'(home_count - 7'd1);
-      end else if (start_batch || slot_load) begin
+      if (start_batch) begin
+        home    <= start_home[k];
+        index   <= start_cell[k];
+        in_bank <= start_in_bank[k];
+        bank    <= start_bank[k];
+        offset  <= start_offset[k];
+        cursor  <= start_cursor[k];
+        last    <= start_last[k];
+        at_last <= start_at_last[k];
+      end else if (slot_load) begin
         home    <= 1'b0;
-        index   <= entry_cell[load_entry];
-        in_bank <= entry_in_bank[load_entry];
-        bank    <= entry_bank[load_entry];
-        offset  <= NEIGHBOR_OFFSET[load_entry];
+        index   <= entry_cell[take_entry[STREAM]];
+        in_bank <= entry_in_bank[take_entry[STREAM]];
+        bank    <= entry_bank[take_entry[STREAM]];
+        offset  <= NEIGHBOR_OFFSET[take_entry[STREAM]];
         cursor  <= '0;
-        last    <= entry_last[load_entry];
+        last    <= entry_last[take_entry[STREAM]];
+        at_last <= entry_last[take_entry[STREAM]] == 6'd0;
       end else begin
         cursor  <= cursor + 6'd1;
+        at_last <= cursor + 6'd1 == last;
       end
     end
 
@@ -436,7 +479,7 @@ module psf_sequencer #(
     assign slot_bank[k]    = bank;
     assign slot_offset[k]  = offset;
     assign slot_cursor[k]  = cursor;
-    assign slot_last[k]    = last;
+    assign slot_at_last[k] = at_last;
   end
 
   // ==========================================================================
@@ -482,7 +525,13 @@ module psf_sequencer #(
 
       batch_first <= start_batch;
 
-      slot_open <= start_batch ? start_open : remains;
+      for (int k = 0; k < SLOTS; k++) begin
+        if (start_batch) begin
+          slot_open[k] <= start_open[k];
+        end else if (picked[k] && closing[k/2] && !take[k/2]) begin
+          slot_open[k] <= 1'b0;
+        end
+      end
 
       if (start_batch) begin
         unclaimed <= entry_present & ~opened;
@@ -508,6 +557,8 @@ module psf_sequencer #(
         home_cursor  <= {1'b0, next_home} + 6'd1;
         capture_base <= '0;
         build_entry  <= '0;
+        build_offset <= NEIGHBOR_OFFSET[0];
+        build_step   <= neighbor_step(NEIGHBOR_OFFSET[0], y_step, z_step);
         load_cursor  <= '0;
       end
 
@@ -516,8 +567,25 @@ module psf_sequencer #(
         load_cursor <= load_cursor + INDEX_BITS'(1);
       end
 
+      // The next entry's offset and index step are registered one cycle
+      // ahead, which keeps the stride additions off the count lookup.
+      if (state == BUILD && build_entry != 4'(ENTRIES - 1)) begin
+        build_offset <= NEIGHBOR_OFFSET[build_entry + 4'd1];
+        build_step   <= neighbor_step(NEIGHBOR_OFFSET[build_entry + 4'd1], y_step, z_step);
+      end
+
       if (start_batch) begin
         capture_base <= capture_base + 7'(HOME_ATOMS);
+      end
+
+      // Whether a next batch exists and holds a home entry, kept one batch
+      // ahead
+      if (state == BUILD) begin
+        next_exists   <= capture_base < home_count;
+        next_has_home <= capture_base + 7'd1 < home_count;
+      end else if (start_batch) begin
+        next_exists   <= capture_base + 7'(HOME_ATOMS) < home_count;
+        next_has_home <= capture_base + 7'(HOME_ATOMS + 1) < home_count;
       end
 
       for (int s = 0; s < 2; s++) begin
