@@ -100,17 +100,18 @@ checks:
 comma      := ,
 CI_MUTANTS ?= 0
 CI_ONLY     = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
-CI_ODB     := $(CHECK_RESULTS)/3_3_place_gp.odb
+CI_ODB     ?= $(CHECK_RESULTS)/3_3_place_gp.odb
+CI_CORES   ?=
 
 # signoff exits 0 on an open or partial verdict, so its last line is read too.
 ci-signoff:
 	mkdir -p build
-	set -o pipefail; signoff run signoff/psf.toml --only $(CI_ONLY) --out build/signoff-ci 2>&1 | tee build/signoff-ci.log
+	set -o pipefail; signoff run signoff/psf.toml $(if $(CI_CORES),-j $(CI_CORES)) --only $(CI_ONLY) --out build/signoff-ci 2>&1 | tee build/signoff-ci.log
 	! grep -q 'SIGNOFF FAIL' build/signoff-ci.log
 
 ci-early:
 	mkdir -p build
-	set -o pipefail; signoff run signoff/psf.toml --early $(CI_ODB) --out build/signoff-early 2>&1 | tee build/signoff-early.log
+	set -o pipefail; signoff run signoff/psf.toml $(if $(CI_CORES),-j $(CI_CORES)) --early $(CI_ODB) --out build/signoff-early 2>&1 | tee build/signoff-early.log
 	! grep -q 'SIGNOFF FAIL' build/signoff-early.log
 
 ci-floorplan:

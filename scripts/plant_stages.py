@@ -12,6 +12,8 @@ import json
 import re
 import sys
 
+import register_names
+
 
 def bits_of(module):
     highest = 1
@@ -30,7 +32,9 @@ def main():
     parser.add_argument("--pattern", default=r"(?:^|[./$])(?:u_filter\d+|\w+\[\d+\][./]u_filter)[./](?:.*[./])?stage1_",
                         help="registers to delay (default: filter stage 1)")
     parser.add_argument("--stages", type=int, default=5)
+    parser.add_argument("--rtl-json", help="RTL JSON, to match a netlist's flip-flops by their RTL names")
     args = parser.parse_args()
+    aliases = register_names.Aliases(args.rtl_json, args.top) if args.rtl_json else None
 
     with open(args.json) as handle:
         data = json.load(handle)
@@ -40,7 +44,7 @@ def main():
     planted = {}
     count = 0
     for name, cell in list(module["cells"].items()):
-        if not pattern.search(name):
+        if not pattern.search(aliases.canonical(name) if aliases else name):
             continue
         connections = cell["connections"]
         if cell["type"].startswith("$"):
@@ -51,11 +55,13 @@ def main():
             kind = cell["type"]
         if data_port not in connections or clock_port not in connections:
             continue
+        # The new stages sit in the same instance, so they count as data path.
+        scope = (aliases.canonical(name) if aliases else name).rsplit(".", 1)[0]
         source = connections[data_port]
         for stage in range(args.stages):
             target = list(range(next_bit, next_bit + len(source)))
             next_bit += len(source)
-            planted[f"fault_stage_{count}_{stage}"] = {
+            planted[f"{scope}.fault_stage_{count}_{stage}"] = {
                 "hide_name": 0,
                 "type": kind,
                 "parameters": {"WIDTH": format(len(source), "032b"), "CLK_POLARITY": "1"} if kind == "$dff" else {},

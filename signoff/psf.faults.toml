@@ -16,7 +16,7 @@ says    = "exceeds the limit of 11 cycles"
 
 [[fault]]
 name    = "latency_netlist_extra_stages"
-build   = "python3 scripts/latency.py --netlist build/flow/results/asap7/psf/base/6_final.v --json build/checks/latency/6_final.json --elaborate-only && python3 scripts/plant_stages.py build/checks/latency/6_final.json --stages 5"
+build   = "python3 scripts/latency.py --rtl --json build/checks/latency/rtl.json --elaborate-only && python3 scripts/latency.py --netlist build/flow/results/asap7/psf/base/6_final.v --json build/checks/latency/6_final.json --elaborate-only && python3 scripts/plant_stages.py build/checks/latency/6_final.json --rtl-json build/checks/latency/rtl.json --stages 5"
 command = "make -f scripts/checks.mk check-latency-netlist"
 says    = "exceeds the limit of 11 cycles"
 
@@ -30,7 +30,7 @@ says    = "exceeds the limit of 11 cycles"
 name    = "stage_balance_slow_fifo"
 build   = '''
 make -f scripts/checks.mk check-stage-balance || true
-sed -i -E 's/^(endpoint u_fifo[0-9]+[.]\S*) -?[0-9.]+$/\1 -400.00/' build/checks/stage_balance/6_final.txt
+sed -i -E 's/^(endpoint \S*u_fifo\S*) -?[0-9.]+$/\1 -400.00/' build/checks/stage_balance/6_final.txt
 grep -q ' -400.00$' build/checks/stage_balance/6_final.txt
 '''
 command = "make -f scripts/checks.mk check-stage-balance"
