@@ -1,0 +1,101 @@
+# ----------------------------------------------------------------------------
+# config.mk  ORFS settings of the psf block
+# ----------------------------------------------------------------------------
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PSF_ROOT := $(abspath $(FLOW_DIR)/..)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+export PLATFORM    = asap7
+export DESIGN_NAME = psf
+
+export VERILOG_FILES ?= $(addprefix $(PSF_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PSF_ROOT)/design.json))
+export SDC_FILE       = $(FLOW_DIR)/constraints/psf_func.sdc
+
+# Every mode's constraints, the functional mode first
+export PSF_MODE_SDC_FILES = $(FLOW_DIR)/constraints/psf_func.sdc $(FLOW_DIR)/constraints/psf_shift.sdc
+
+# SDC_FILE is cleared before the clock tree stage, which sources the
+# constraints again under this name.
+export PSF_SDC_FILE   = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT = LVT SLVT
+export CORNER       = WC
+
+# The RVT buffer library only models the port drivers; its cells are barred.
+SRAM_LEF        = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB        = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+DRIVER_SLOW_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz
+DRIVER_FAST_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
+
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(DRIVER_SLOW_LIB)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(DRIVER_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(DRIVER_FAST_LIB)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_ARGS         = -noabc
+export ADDER_MAP_FILE     =
+export ABC_AREA           = 0
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export PRE_FLOORPLAN_TCL   = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/floorplan.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+export PSF_UTILIZATION = 53
+
+export MACRO_PLACE_HALO  = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export IO_PLACER_H = M6
+export IO_PLACER_V = M5
+
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN  = 10
+export TNS_END_PERCENT    = 100
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
