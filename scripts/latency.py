@@ -49,17 +49,14 @@ import sys
 import register_names
 import reuse
 
-# Filter K is the instance u_filterK, or u_filter inside generate block K.
+# Register names. Filter K is the instance u_filterK, or u_filter inside
+# generate block K, and the same holds for its FIFO.
 START = re.compile(r"(?:^|[./])u_sequencer[./](?:.*[./])?bank_addr[01]_")
 ENTRY = re.compile(r"(?:^|[./])(?:u_fifo(\d+)|\w+\[(\d+)\][./]u_fifo)[./](?:.*[./])?entry")
-FIFO = re.compile(r"(?:^|[./])(?:u_fifo(\d+)|\w+\[(\d+)\][./]u_fifo)[./]")
 FILTER = re.compile(r"(?:^|[./])(?:u_filter(\d+)|\w+\[(\d+)\][./]u_filter)[./]")
 DATA_PATH = re.compile(r"^(?:\w+\[\d+\][./])?(?:u_store|u_stream\d*|u_home|u_filter\d*)[./]")
 
-
-def index_of(found):
-    return int(found.group(1) if found.group(1) is not None else found.group(2))
-
+# Cell kinds
 SRAM_TYPES = {"fakeram_256x64"}
 LIB_REGISTER = re.compile(r"^(DFF|SDF|ASYNC_DFF|DHL|DLL)")
 LIB_GATE = re.compile(r"^ICG")
@@ -79,6 +76,10 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 class CheckError(Exception):
     pass
+
+
+def index_of(found):
+    return int(found.group(1) if found.group(1) is not None else found.group(2))
 
 
 # ----------------------------------------------------------------------------
@@ -185,12 +186,9 @@ class Design:
         self.nodes = {}
         self.node_names = collections.defaultdict(list)
         self.node_outputs = {}
-        self.node_inputs = collections.defaultdict(list)
-        self.kinds = collections.Counter()
 
         for name, cell in module["cells"].items():
             kind = self.classify(name, cell, modules, blackboxes)
-            self.kinds[kind] += 1
             index = len(self.cells)
             self.cells.append((name, cell, kind))
             for port, bits in cell["connections"].items():
@@ -259,7 +257,6 @@ class Design:
         connections = cell["connections"]
         if cell["type"].startswith("$"):
             outputs = connections.get("Q", [])
-            data = [port for port in RTL_DATA_PINS if port in connections]
             for offset, bit in enumerate(outputs):
                 node = ("reg", index, offset)
                 self.nodes[node] = name
@@ -331,13 +328,13 @@ class Design:
 
 def strongly_connected(nodes, edges):
     """Tarjan's algorithm without recursion; returns the components in reverse topological order."""
-    index_of, low, on_stack, stack, components = {}, {}, set(), [], []
+    order, low, on_stack, stack, components = {}, {}, set(), [], []
     counter = 0
     for root in nodes:
-        if root in index_of:
+        if root in order:
             continue
         work = [(root, iter(edges.get(root, ())))]
-        index_of[root] = low[root] = counter
+        order[root] = low[root] = counter
         counter += 1
         stack.append(root)
         on_stack.add(root)
@@ -345,8 +342,8 @@ def strongly_connected(nodes, edges):
             node, children = work[-1]
             advanced = False
             for child in children:
-                if child not in index_of:
-                    index_of[child] = low[child] = counter
+                if child not in order:
+                    order[child] = low[child] = counter
                     counter += 1
                     stack.append(child)
                     on_stack.add(child)
@@ -354,13 +351,13 @@ def strongly_connected(nodes, edges):
                     advanced = True
                     break
                 if child in on_stack:
-                    low[node] = min(low[node], index_of[child])
+                    low[node] = min(low[node], order[child])
             if advanced:
                 continue
             work.pop()
             if work:
                 low[work[-1][0]] = min(low[work[-1][0]], low[node])
-            if low[node] == index_of[node]:
+            if low[node] == order[node]:
                 component = []
                 while True:
                     member = stack.pop()
