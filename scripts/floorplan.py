@@ -55,6 +55,8 @@ SYNCHRONIZER = re.compile(r"^u_(cfg_)?rst_sync[./]")
 CHAIN_CLOCKS = {index: "clk" for index in range(7)}
 CHAIN_CLOCKS[7] = "cfg_clk"
 EPSILON = 0.0005
+REQUIRED_PORTS = ("clk", "rst_n", "cfg_clk", "cfg_rst_n", "imp_valid", "imp_ready", "csr_req", "csr_ack",
+                  "lane0_valid", "lane1_valid", "fret_in_valid", "fret_out_valid", "scan_en")
 
 
 class CheckError(Exception):
@@ -330,6 +332,8 @@ def check_pins(facts, verdict):
             wrong.append(f"{pin['name']} on {found} {pin['layer']}, expected {side} {layer}")
         elif side in ("west", "east") and py0 < band_bottom - EPSILON:
             wrong.append(f"{pin['name']} at y {py0:.3f} um, below the SRAM band at {band_bottom:.3f} um")
+    present = {pin["name"] for pin in facts["pin"]}
+    wrong += [f"{name} is missing" for name in REQUIRED_PORTS if name not in present]
     measured = ", ".join(f"{side} {count}" for side, count in sorted(by_side.items()))
     verdict.rule("pin sides", not wrong, measured, "; ".join(wrong[:6]) + (f" and {len(wrong) - 6} more" if len(wrong) > 6 else ""))
 
