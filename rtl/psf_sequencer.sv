@@ -41,21 +41,21 @@ module psf_sequencer #(
   localparam int ENTRIES = 13;
   localparam int SLOTS   = 4;
 
-  // Offsets {dz, dy, dx} of list positions 1 to 13, two's complement
-  localparam logic [5:0] NEIGHBOR_OFFSET [ENTRIES] = '{
-    6'b01_11_11,
-    6'b01_11_01,
-    6'b01_01_11,
-    6'b01_01_01,
-    6'b00_01_11,
-    6'b00_01_01,
-    6'b01_00_01,
-    6'b01_00_11,
-    6'b01_00_00,
-    6'b01_01_00,
-    6'b00_01_00,
+  // Offsets {dz, dy, dx} of list positions 13 down to 1, two's complement
+  localparam logic [ENTRIES*6-1:0] NEIGHBOR_OFFSETS = {
+    6'b00_00_01,
     6'b01_11_00,
-    6'b00_00_01
+    6'b00_01_00,
+    6'b01_01_00,
+    6'b01_00_00,
+    6'b01_00_11,
+    6'b01_00_01,
+    6'b00_01_01,
+    6'b00_01_11,
+    6'b01_01_01,
+    6'b01_01_11,
+    6'b01_11_01,
+    6'b01_11_11
   };
 
   typedef enum logic [1:0] {
@@ -305,7 +305,7 @@ module psf_sequencer #(
   logic [5:0]         read_offset [2];
   logic [5:0]         read_cursor [2];
   logic               read_home;
-  logic [1:0][1:0]    bank_match;
+  logic [3:0]         bank_match;
   logic               conflict;
   logic [3:0]         front;
   logic [3:0]         back;
@@ -330,15 +330,12 @@ module psf_sequencer #(
 
   // Stream 1 waits when both streams address one bank. The four bank
   // comparisons do not wait for the picks.
-  always_comb begin
-    for (int a = 0; a < 2; a++) begin
-      for (int b = 0; b < 2; b++) begin
-        bank_match[a][b] = slot_bank[a] == slot_bank[2+b];
-      end
-    end
-  end
+  assign bank_match[0] = slot_bank[0] == slot_bank[2];
+  assign bank_match[1] = slot_bank[0] == slot_bank[3];
+  assign bank_match[2] = slot_bank[1] == slot_bank[2];
+  assign bank_match[3] = slot_bank[1] == slot_bank[3];
 
-  assign conflict = request[0] && request[1] && bank_match[pick_second[0]][pick_second[1]];
+  assign conflict = request[0] && request[1] && bank_match[{pick_second[0], pick_second[1]}];
   assign issue[0] = request[0];
   assign issue[1] = request[1] && !conflict;
 
@@ -408,7 +405,7 @@ module psf_sequencer #(
       start_cell[k]    = entry_cell[start_entry[k]];
       start_in_bank[k] = entry_in_bank[start_entry[k]];
       start_bank[k]    = entry_bank[start_entry[k]];
-      start_offset[k]  = NEIGHBOR_OFFSET[start_entry[k]];
+      start_offset[k]  = NEIGHBOR_OFFSETS[6*start_entry[k] +: 6];
       start_cursor[k]  = '0;
       start_last[k]    = entry_last[start_entry[k]];
       start_at_last[k] = entry_last[start_entry[k]] == 6'd0;
@@ -463,7 +460,7 @@ module psf_sequencer #(
         index   <= entry_cell[take_entry[STREAM]];
         in_bank <= entry_in_bank[take_entry[STREAM]];
         bank    <= entry_bank[take_entry[STREAM]];
-        offset  <= NEIGHBOR_OFFSET[take_entry[STREAM]];
+        offset  <= NEIGHBOR_OFFSETS[6*take_entry[STREAM] +: 6];
         cursor  <= '0;
         last    <= entry_last[take_entry[STREAM]];
         at_last <= entry_last[take_entry[STREAM]] == 6'd0;
@@ -501,7 +498,11 @@ module psf_sequencer #(
           end
         end
         FIND: begin
-          state <= home_found ? BUILD : IDLE;
+          if (home_found) begin
+            state <= BUILD;
+          end else begin
+            state <= IDLE;
+          end
         end
         BUILD: begin
           if (build_entry == 4'(ENTRIES - 1)) begin
@@ -557,8 +558,8 @@ module psf_sequencer #(
         home_cursor  <= {1'b0, next_home} + 6'd1;
         capture_base <= '0;
         build_entry  <= '0;
-        build_offset <= NEIGHBOR_OFFSET[0];
-        build_step   <= neighbor_step(NEIGHBOR_OFFSET[0], y_step, z_step);
+        build_offset <= NEIGHBOR_OFFSETS[5:0];
+        build_step   <= neighbor_step(NEIGHBOR_OFFSETS[5:0], y_step, z_step);
         load_cursor  <= '0;
       end
 
@@ -570,8 +571,8 @@ module psf_sequencer #(
       // The next entry's offset and index step are registered one cycle
       // ahead, which keeps the stride additions off the count lookup.
       if (state == BUILD && build_entry != 4'(ENTRIES - 1)) begin
-        build_offset <= NEIGHBOR_OFFSET[build_entry + 4'd1];
-        build_step   <= neighbor_step(NEIGHBOR_OFFSET[build_entry + 4'd1], y_step, z_step);
+        build_offset <= NEIGHBOR_OFFSETS[6*(build_entry + 4'd1) +: 6];
+        build_step   <= neighbor_step(NEIGHBOR_OFFSETS[6*(build_entry + 4'd1) +: 6], y_step, z_step);
       end
 
       if (start_batch) begin

@@ -60,8 +60,10 @@ module psf_store (
   );
 
   always_ff @(posedge replay_clk) begin
-    replay_word <= bank_word;
-    replay_ce   <= bank_ce;
+    for (int b = 0; b < 8; b++) begin
+      replay_word[b] <= bank_word[b];
+    end
+    replay_ce <= bank_ce;
   end
 
   // ==========================================================================
