@@ -467,13 +467,16 @@ module psf_tb;
       fail("csr_ack high during a configuration reset");
   end
 
+  // The master's outputs change 100 ps after the configuration clock edge,
+  // as a register output would, so the design samples them on the next edge.
   task automatic csr_raise(input logic write, input logic [5:0] address, input logic [31:0] data);
     master_active = 1'b1;
     @(posedge cfg_clk);
-    csr_req   <= 1'b1;
-    csr_we    <= write;
-    csr_addr  <= address;
-    csr_wdata <= data;
+    #(0.1);
+    csr_req   = 1'b1;
+    csr_we    = write;
+    csr_addr  = address;
+    csr_wdata = data;
     request_cycle = cycle;
   endtask
 
@@ -489,7 +492,8 @@ module psf_tb;
 
   task automatic csr_drop();
     int waited = 0;
-    csr_req <= 1'b0;
+    #(0.1);
+    csr_req = 1'b0;
     do begin
       @(posedge cfg_clk);
       if (++waited > ACK_TIMEOUT)

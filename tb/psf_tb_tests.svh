@@ -180,15 +180,17 @@ task automatic test_reset_core();
   csr_write(HOME_RANGE, case_home_range);
   run_case("short run after a core reset");
 
-  // Core reset while a control read is in flight
-  for (int delay = 0; delay <= 44; delay += 4) begin
+  // Core reset while a control read is in flight. The request rises one
+  // configuration clock after the anchor edge, so the reset moves from
+  // about five core clocks before the request to 45 after it.
+  for (int delay = 0; delay <= 50; delay += (delay < 30 ? 1 : 4)) begin
     write_region(32'h29);
+    @(posedge cfg_clk);
     fork
       csr_read(REGION, value);
       begin
-        wait (csr_req === 1'b1);
         repeat (delay) @(posedge clk);
-        core_reset(6);
+        core_reset(4 + delay % 5);
       end
     join
     if (value === 32'h29)
@@ -199,7 +201,7 @@ task automatic test_reset_core();
       fail($sformatf("read across a core reset %0d cycles after the request returned %08h", delay, value));
     expect_register(REGION, REGION_RESET, $sformatf("access after a core reset %0d cycles into a read", delay));
   end
-  check(read_before + read_after == 12,
+  check(read_before > 0 && read_after > 0,
         $sformatf("reads across a core reset: %0d returned the data before it, %0d were performed after it",
                   read_before, read_after));
 endtask
@@ -216,16 +218,16 @@ task automatic test_reset_start();
   int unseen_count = 0;
 
   set_lanes(READY_RANDOM, READY_ALWAYS);
-  for (int delay = 0; delay <= 44; delay += 4) begin
+  for (int delay = 0; delay <= 48; delay += (delay < 24 ? 1 : 8)) begin
     configure_case("short");
     import_case(0);
     arm_case();
     imp_ready_low_cycle = -1;
     lanes_idle_expected = 1'b0;
+    @(posedge cfg_clk);
     fork
       csr_write(CONTROL, START);
       begin
-        wait (csr_req === 1'b1);
         repeat (delay) @(posedge clk);
         core_reset(6);
       end
@@ -246,8 +248,9 @@ task automatic test_reset_start();
     else
       unseen_count++;
   end
-  pass($sformatf("START across a core reset: %0d performed before it, %0d after it, %0d at the reset edge",
-                 before_count, after_count, unseen_count));
+  check(before_count > 0 && after_count > 0,
+        $sformatf("START across a core reset: %0d performed before it, %0d after it, %0d at the reset edge",
+                  before_count, after_count, unseen_count));
 
   configure_case("short");
   import_case(0);
@@ -314,6 +317,25 @@ task automatic test_reset_config();
     csr_wait_ack(value);
     csr_drop();
     finish_case($sformatf("START %0d configuration clocks before a configuration reset", delay));
+  end
+
+  // START raised while a configuration reset is asserted, before and after
+  // the reset has acted
+  for (int delay = 0; delay <= 3; delay++) begin
+    arm_case();
+    lanes_idle_expected = 1'b0;
+    fork
+      config_reset(20);
+      begin
+        wait (cfg_rst_n === 1'b0);
+        repeat (delay) @(posedge cfg_clk);
+        csr_raise(1'b1, CONTROL, START);
+        run_start_cycle = request_cycle;
+      end
+    join
+    csr_wait_ack(value);
+    csr_drop();
+    finish_case($sformatf("START %0d configuration clocks into a configuration reset", delay));
   end
 
   // Imports go on through a configuration reset
