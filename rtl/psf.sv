@@ -106,6 +106,7 @@ module psf #(
   psf_csr u_csr (
     .clk          (clk),
     .rst          (rst),
+    .scan_en      (scan_en),
     .access_valid (access_valid),
     .access_we    (access_we),
     .access_addr  (access_addr),

@@ -5,6 +5,7 @@
 module psf_csr (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   input  logic        access_valid,
   input  logic        access_we,
   input  logic [5:0]  access_addr,
@@ -140,7 +141,16 @@ module psf_csr (
   // Configuration
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
+  logic config_clk;
+
+  psf_clock_gate u_config_gate (
+    .clk     (clk),
+    .enable  (rst || perform),
+    .scan_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always_ff @(posedge config_clk) begin
     if (rst) begin
       region        <= 6'h1A;
       home_first    <= 5'd0;
@@ -171,15 +181,42 @@ module psf_csr (
   // Counters
   // ==========================================================================
 
+  // The events are registered before they are counted, because stall comes
+  // late out of the issue logic, hold from the merge and the lane takes
+  // straight from the lane ready inputs.
+  logic       stall_event;
+  logic       hold_event;
+  logic [1:0] taken_event;
+  logic       counter_clk;
+
   always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_event <= 1'b0;
+      hold_event  <= 1'b0;
+      taken_event <= 2'd0;
+    end else begin
+      stall_event <= stall;
+      hold_event  <= hold && busy;
+      taken_event <= {1'b0, lane_taken[0]} + {1'b0, lane_taken[1]};
+    end
+  end
+
+  psf_clock_gate u_counter_gate (
+    .clk     (clk),
+    .enable  (rst || do_start || stall_event || hold_event || taken_event != 2'd0),
+    .scan_en (scan_en),
+    .gclk    (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
     if (rst || do_start) begin
       stall_cycles <= '0;
       hold_cycles  <= '0;
       pair_count   <= '0;
     end else begin
-      stall_cycles <= saturated(stall_cycles, {1'b0, stall});
-      hold_cycles  <= saturated(hold_cycles, {1'b0, hold && busy});
-      pair_count   <= saturated(pair_count, {1'b0, lane_taken[0]} + {1'b0, lane_taken[1]});
+      stall_cycles <= saturated(stall_cycles, {1'b0, stall_event});
+      hold_cycles  <= saturated(hold_cycles, {1'b0, hold_event});
+      pair_count   <= saturated(pair_count, taken_event);
     end
   end
 

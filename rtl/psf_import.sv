@@ -77,13 +77,21 @@ module psf_import (
   // A clear in the same cycle as an update wins, because that beat was taken
   // before the command.
   logic [6:0] raised;
+  logic       count_clk;
 
   assign raised = {1'b0, import_index} + 7'd1;
+
+  psf_clock_gate u_count_gate (
+    .clk     (clk),
+    .enable  (rst || clear_counts || import_valid),
+    .scan_en (scan_en),
+    .gclk    (count_clk)
+  );
 
   for (genvar c = 0; c < 32; c++) begin : g_count
     logic [6:0] count;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge count_clk) begin
       if (rst || clear_counts) begin
         count <= '0;
       end else if (import_valid && import_cell == 5'(c) && raised > count) begin

@@ -216,7 +216,12 @@ module psf_sequencer #(
   assign build_count = counts[7*build_cell +: 7];
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic entry_clk;
+    logic       entry_clk;
+    logic       present;
+    logic [4:0] index;
+    logic [1:0] in_bank;
+    logic [2:0] bank;
+    logic [5:0] last;
 
     psf_clock_gate u_entry_gate (
       .clk     (clk),
@@ -224,12 +229,6 @@ module psf_sequencer #(
       .scan_en (scan_en),
       .gclk    (entry_clk)
     );
-
-    logic       present;
-    logic [4:0] index;
-    logic [1:0] in_bank;
-    logic [2:0] bank;
-    logic [5:0] last;
 
     always_ff @(posedge entry_clk) begin
       present <= build_inside && build_count != 7'd0;
@@ -262,7 +261,6 @@ module psf_sequencer #(
   logic               list_three;
   logic               list_four;
   logic [ENTRIES-1:0] opened;
-
 
   assign list_first       = first_entry(entry_present);
   assign list_second      = first_entry(entry_present & ~(ENTRIES'(1) << list_first));
@@ -487,7 +485,6 @@ module psf_sequencer #(
     if (rst) begin
       state       <= IDLE;
       load_active <= 1'b0;
-      batch_first <= 1'b0;
       slot_open   <= '0;
       unclaimed   <= '0;
     end else if (!hold) begin
@@ -524,8 +521,6 @@ module psf_sequencer #(
         load_active <= 1'b0;
       end
 
-      batch_first <= start_batch;
-
       for (int k = 0; k < SLOTS; k++) begin
         if (start_batch) begin
           slot_open[k] <= start_open[k];
@@ -546,13 +541,21 @@ module psf_sequencer #(
   // Walk registers
   // ==========================================================================
 
-  always_ff @(posedge clk) begin
-    if (!hold) begin
-      if (state == IDLE) begin
+  logic walk_clk;
+
+  psf_clock_gate u_walk_gate (
+    .clk     (clk),
+    .enable  (!hold && ((state == IDLE && start) || state == FIND || state == BUILD || start_batch)),
+    .scan_en (scan_en),
+    .gclk    (walk_clk)
+  );
+
+  always_ff @(posedge walk_clk) begin
+    case (state)
+      IDLE: begin
         home_cursor <= {1'b0, home_first};
       end
-
-      if (state == FIND) begin
+      FIND: begin
         home_cell    <= next_home;
         home_count   <= next_count;
         home_cursor  <= {1'b0, next_home} + 6'd1;
@@ -562,32 +565,31 @@ module psf_sequencer #(
         build_step   <= neighbor_step(NEIGHBOR_OFFSETS[5:0], y_step, z_step);
         load_cursor  <= '0;
       end
-
-      if (state == BUILD) begin
-        build_entry <= build_entry + 4'd1;
-        load_cursor <= load_cursor + INDEX_BITS'(1);
-      end
-
-      // The next entry's offset and index step are registered one cycle
-      // ahead, which keeps the stride additions off the count lookup.
-      if (state == BUILD && build_entry != 4'(ENTRIES - 1)) begin
-        build_offset <= NEIGHBOR_OFFSETS[6*(build_entry + 4'd1) +: 6];
-        build_step   <= neighbor_step(NEIGHBOR_OFFSETS[6*(build_entry + 4'd1) +: 6], y_step, z_step);
-      end
-
-      if (start_batch) begin
-        capture_base <= capture_base + 7'(HOME_ATOMS);
-      end
-
-      // Whether a next batch exists and holds a home entry, kept one batch
-      // ahead
-      if (state == BUILD) begin
+      BUILD: begin
+        build_entry   <= build_entry + 4'd1;
+        load_cursor   <= load_cursor + INDEX_BITS'(1);
         next_exists   <= capture_base < home_count;
         next_has_home <= capture_base + 7'd1 < home_count;
-      end else if (start_batch) begin
+
+        // The next entry's offset and index step are registered one cycle
+        // ahead, which keeps the stride additions off the count lookup.
+        if (build_entry != 4'(ENTRIES - 1)) begin
+          build_offset <= NEIGHBOR_OFFSETS[6*(build_entry + 4'd1) +: 6];
+          build_step   <= neighbor_step(NEIGHBOR_OFFSETS[6*(build_entry + 4'd1) +: 6], y_step, z_step);
+        end
+      end
+      BATCH: begin
+        capture_base  <= capture_base + 7'(HOME_ATOMS);
         next_exists   <= capture_base + 7'(HOME_ATOMS) < home_count;
         next_has_home <= capture_base + 7'(HOME_ATOMS + 1) < home_count;
       end
+    endcase
+  end
+
+  // Interleave state
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      batch_first <= start_batch;
 
       for (int s = 0; s < 2; s++) begin
         if (start_batch) begin
