@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place cts route finish bench ci-flow clean-flow
+.PHONY: synth floorplan place cts route finish picture bench ci-flow clean-flow
 
 # ----------------------------------------------------------------------------
 # Flow
@@ -57,6 +57,12 @@ route: $(FLOORPLAN_STAGES) $(RESULTS)/4_1_cts.odb
 
 finish: $(FLOORPLAN_STAGES) $(RESULTS)/4_1_cts.odb
 	$(ORFS) finish
+
+# Placement picture of a database, by default the detailed placement
+picture: PICTURE_ODB ?= $(RESULTS)/3_5_place_dp.odb
+picture:
+	PSF_PICTURE_ODB=$(PICTURE_ODB) PSF_PICTURE_PNG=$(FLOW_WORK)/$(basename $(notdir $(PICTURE_ODB))).png \
+	  openroad -python -exit -no_init -no_splash flow/picture.py
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/asap7/psf/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/psf/$(FLOW_VARIANT) \

@@ -3,43 +3,52 @@
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(PSF_CHECKED_ODB)
 
 set block    [ord::get_db_block]
-set dbu      [$block getDbUnitsPerMicron]
 set failures {}
 
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
 
-# Every mode's SDC is read afresh, and any timer warning while reading it
-# fails, such as a name that matches nothing (STA-0366, STA-0349). The first
-# SDC, the functional mode, is read last and stays loaded.
-foreach sdc [lreverse $::env(PSF_MODE_SDC_FILES)] {
+# Read one mode's SDC. Any timer warning while reading it fails, such as a
+# name that matches nothing (STA-0366, STA-0349).
+proc read_constraints {sdc} {
+  set found {}
   utl::teeStringBegin
   set status [catch {read_sdc $sdc} message]
   set output [utl::teeStringEnd]
   if {$status} {
-    lappend failures "[file tail $sdc] does not read: $message"
+    lappend found "[file tail $sdc] does not read: $message"
   }
   foreach line [split $output "\n"] {
     if {[regexp {(WARNING|ERROR) STA-\d+} $line]} {
-      lappend failures "[file tail $sdc]: $line"
+      lappend found "[file tail $sdc]: $line"
     }
   }
+  return $found
 }
 
-# check_setup prints nothing for a clean design, so anything it prints fails,
-# an unconstrained endpoint among them.
+# The functional mode comes first. check_setup prints nothing for a clean
+# design, so anything it prints fails, an unconstrained endpoint among them.
 source $::env(PLATFORM_DIR)/setRC.tcl
+lappend failures {*}[read_constraints [lindex $::env(PSF_MODE_SDC_FILES) 0]]
 estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -verbose
 set output [string trim [utl::teeStringEnd]]
 if {$output ne ""} {
   lappend failures "check_setup is not clean:\n$output"
+}
+
+# The other modes are read on top for their names only. With scan_en held
+# high every clock gate blocks the clock in the timer, so their registers
+# would read as unclocked here.
+foreach sdc [lrange $::env(PSF_MODE_SDC_FILES) 1 end] {
+  lappend failures {*}[read_constraints $sdc]
 }
 
 # ----------------------------------------------------------------------------
@@ -106,7 +115,10 @@ foreach inst $macros {
 # Supplies
 # ----------------------------------------------------------------------------
 
-# Every supply pin is on a net of its own kind
+# Every supply pin is on a net of its own kind. Cells that placement added
+# join their supplies only at the final global_connect, so the grid's own
+# connection rules are applied first, and a pin that they miss fails.
+global_connect
 set open_pins 0
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
@@ -125,7 +137,9 @@ if {$open_pins > 10} {
   lappend failures "[expr {$open_pins - 10}] more supply pins are not on a supply net"
 }
 
-# Each supply net is one connected grid that reaches its block pins
+# Each supply net is one connected grid that reaches its block pins and the
+# supply pins of every fixed instance, the SRAMs among them. Placed cells are
+# not yet on rows, so they are left out.
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   utl::teeStringBegin
