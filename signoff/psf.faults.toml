@@ -16,6 +16,7 @@ says    = "exceeds the limit of 11 cycles"
 
 [[fault]]
 name    = "latency_netlist_extra_stages"
+needs   = ["build/flow/results/asap7/psf/base/6_final.v"]
 build   = "python3 scripts/latency.py --rtl --json build/checks/latency/rtl.json --elaborate-only && python3 scripts/latency.py --netlist build/flow/results/asap7/psf/base/6_final.v --json build/checks/latency/6_final.json --elaborate-only && python3 scripts/plant_stages.py build/checks/latency/6_final.json --rtl-json build/checks/latency/rtl.json --stages 5"
 command = "make -f scripts/checks.mk check-latency-netlist"
 says    = "exceeds the limit of 11 cycles"
@@ -28,6 +29,7 @@ says    = "exceeds the limit of 11 cycles"
 # register is given a slack of -400 ps.
 [[fault]]
 name    = "stage_balance_slow_fifo"
+needs   = ["build/flow/results/asap7/psf/base/6_final.odb", "build/flow/results/asap7/psf/base/6_final.spef"]
 build   = '''
 make -f scripts/checks.mk check-stage-balance || true
 sed -i -E 's/^(endpoint \S*u_fifo\S*) -?[0-9.]+$/\1 -400.00/' build/checks/stage_balance/6_final.txt
@@ -42,6 +44,7 @@ says    = "more than the limit of 80 ps"
 
 [[fault]]
 name    = "slvt_every_cell"
+needs   = ["build/flow/results/asap7/psf/base/6_final.odb"]
 build   = '''
 mkdir -p build/checks
 cat > build/checks/swap_vt.tcl <<'TCL'
@@ -67,12 +70,14 @@ says    = "over the limit of 25%"
 
 [[fault]]
 name    = "floorplan_routing_layer"
+needs   = ["build/flow/results/asap7/psf/base/3_3_place_gp.odb", "build/flow/results/asap7/psf/base/1_2_yosys.v"]
 build   = "sed -i -E 's/^(export +MAX_ROUTING_LAYER *= *)M7/\\1M8/' flow/config.mk && grep -q 'MAX_ROUTING_LAYER *= *M8' flow/config.mk"
 command = "make -f scripts/checks.mk check-floorplan"
 says    = "MAX_ROUTING_LAYER=M8"
 
 [[fault]]
 name    = "floorplan_sram_turned"
+needs   = ["build/flow/results/asap7/psf/base/3_3_place_gp.odb", "build/flow/results/asap7/psf/base/1_2_yosys.v"]
 build   = '''
 mkdir -p build/checks
 cat > build/checks/turn_sram.tcl <<'TCL'
@@ -100,6 +105,7 @@ says    = "FAIL floorplan: sram pairs"
 
 [[fault]]
 name    = "scan_shift_cut_chain"
+needs   = ["build/flow/results/asap7/psf/base/6_final.v"]
 build   = "sed -i -E \"0,/[.]SI[(][^)]*[)]/s//.SI(1'b0)/\" build/flow/results/asap7/psf/base/6_final.v && grep -q \"[.]SI(1'b0)\" build/flow/results/asap7/psf/base/6_final.v"
 command = "make -f scripts/checks.mk check-scan-shift"
 says    = "the pattern is lost in"
@@ -112,6 +118,7 @@ says    = "is X/Z in"
 
 [[fault]]
 name    = "reset_sim_netlist_open_reset"
+needs   = ["build/flow/results/asap7/psf/base/6_final.v"]
 build   = "sed -i -E \"s/[(]rst_n[)]/(1'bx)/g\" build/flow/results/asap7/psf/base/6_final.v && grep -q \"(1'bx)\" build/flow/results/asap7/psf/base/6_final.v"
 command = "make -f scripts/checks.mk check-reset-sim-netlist"
 says    = "is X/Z in"
