@@ -441,6 +441,17 @@ def case_handover():
     return [first, second, third]
 
 
+def case_boundary():
+    rng = random.Random(112)
+    case = Case("boundary", "One cell in slot order, every pair passes", DEFAULT_REGION,
+                WORKLOAD_HOME, WORKLOAD_HOME, ONE_CELL_SQUARED)
+    corner = 0x6000
+    for atom in range(24):
+        position = tuple(corner + rng.randrange(0x4000) for _ in range(3))
+        case.beats.append(beat_word(WORKLOAD_HOME, atom, position, rng.randrange(1 << 16)))
+    return [case]
+
+
 def case_cutoff():
     rng = random.Random(109)
     home = WORKLOAD_HOME
@@ -505,6 +516,7 @@ CASE_BUILDERS = (
     case_short,
     case_tiny,
     case_handover,
+    case_boundary,
     case_cutoff,
     case_twice,
     case_shapes,

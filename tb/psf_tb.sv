@@ -394,7 +394,7 @@ module psf_tb;
       void'(beat_queue.pop_front());
       beats_taken++;
     end
-    if (!imp_valid || beat_taken) begin
+    if (!imp_valid || beat_taken || !import_enable) begin
       if (import_enable && beat_queue.size() > 0 && $urandom_range(99) >= import_gap) begin
         imp_valid <= 1'b1;
         imp_data  <= {noise[127:75], beat_queue[0]};
@@ -408,6 +408,28 @@ module psf_tb;
   task automatic queue_case_beats(input int first, input int count);
     for (int i = first; i < first + count; i++)
       beat_queue.push_back(case_beat(i));
+  endtask
+
+  // The beat of the highest atom index of every cell, which restores the
+  // cell counts and leaves every other slot to the memory
+  task automatic queue_top_beats();
+    int top_beat [32];
+    int top_atom [32];
+    logic [10:0] slot;
+    for (int index = 0; index < 32; index++) begin
+      top_beat[index] = -1;
+      top_atom[index] = -1;
+    end
+    for (int i = 0; i < case_beats; i++) begin
+      slot = case_beat(i)[74:64];
+      if (int'(slot[5:0]) >= top_atom[slot[10:6]]) begin
+        top_atom[slot[10:6]] = int'(slot[5:0]);
+        top_beat[slot[10:6]] = i;
+      end
+    end
+    for (int index = 0; index < 32; index++)
+      if (top_beat[index] >= 0)
+        beat_queue.push_back(case_beat(top_beat[index]));
   endtask
 
   task automatic wait_beats_taken(input string label);
@@ -643,6 +665,26 @@ module psf_tb;
     missing = missing_records(1'b1);
     check(missing == 0 && taken == armed_records,
           $sformatf("%s: %0d of %0d records taken, %0d missing", label, taken, armed_records, missing));
+  endtask
+
+  // Records of a cell imported in slot order, of which only the first
+  // atoms were taken
+  task automatic check_records_below(input int atoms, input string label);
+    int wanted = 0;
+    int missing = 0;
+    int extra = 0;
+    foreach (expected[record]) begin
+      if (int'(record[16:11]) < atoms) begin
+        wanted++;
+        if (expected[record] == 1)
+          missing++;
+      end else if (expected[record] == 2) begin
+        extra++;
+      end
+    end
+    check(missing == 0 && extra == 0 && taken == wanted,
+          $sformatf("%s: %0d of %0d records of the first %0d atoms taken, %0d missing, %0d of later atoms",
+                    label, taken, wanted, atoms, missing, extra));
   endtask
 
   task automatic check_counters(input string label);

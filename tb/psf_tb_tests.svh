@@ -145,15 +145,15 @@ task automatic test_reset_core();
   int read_before = 0;
   int read_after = 0;
 
-  // Mid-run, with imp_valid held high and the lanes busy
+  // Mid-run, with imp_valid held high and the lanes busy. The beats held
+  // on the port re-import only the top slot of every cell.
   set_lanes(READY_RANDOM, READY_RANDOM);
   configure_case("backpressure");
   import_case(0);
   arm_case();
   start_run();
   wait_records(200, "core reset mid-run");
-  load_case("short");
-  queue_case_beats(0, case_beats);
+  queue_top_beats();
   import_enable = 1'b1;
   beats_before = beats_taken;
   core_reset(10);
@@ -174,11 +174,11 @@ task automatic test_reset_core();
   check(beats_taken == beats_before, "CLEAR after a core reset: no beat taken");
   expect_register(STATUS, 32'h0, "CLEAR after a core reset leaves the port closed");
   write_region(REGION_RESET);
-  wait_beats_taken("short after core reset");
+  wait_beats_taken("top slots after core reset");
   import_enable = 1'b0;
   expect_register(STATUS, IMPORT_OPEN, "REGION after a core reset opens the port");
   csr_write(HOME_RANGE, case_home_range);
-  run_case("short run after a core reset");
+  run_case("memory kept through a core reset, top slots imported again");
 
   // Core reset while a control read is in flight. The request rises one
   // configuration clock after the anchor edge, so the reset moves from
@@ -400,6 +400,23 @@ task automatic test_handover();
   csr_write(CUTOFF_LO, case_cutoff_lo);
   csr_write(CUTOFF_HI, case_cutoff_hi);
   run_case("step C after REGION");
+
+  // Beats stream in while START is performed: the beat taken in the START
+  // cycle is the last one, and the run walks it
+  configure_case("boundary");
+  arm_case();
+  beats_before = beats_taken;
+  queue_case_beats(0, case_beats);
+  import_enable = 1'b1;
+  wait (beats_taken > beats_before);
+  start_run();
+  check(beat_queue.size() > 0, $sformatf("START performed after %0d of %0d beats", beats_taken - beats_before, case_beats));
+  import_enable = 1'b0;
+  beat_queue.delete();
+  wait_idle("import during START");
+  check((run_status & ~WERR) == DONE, $sformatf("import during START: STATUS %08h after the run", run_status));
+  check_records_below(beats_taken - beats_before, "import during START");
+  expect_register(PAIR_COUNT, 32'(taken), "import during START");
 endtask
 
 // ============================================================================
