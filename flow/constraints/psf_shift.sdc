@@ -85,9 +85,9 @@ set_false_path -hold -from [get_clocks clk]     -to [get_clocks cfg_clk]        
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]                             ;# asynchronous crossing, no common edge
 
 # Reset inputs
-# The zero input delays give each reset a launching clock. The bound below
-# replaces their setup check.
+# A zero input delay gives each reset the launching clock that check_setup
+# asks for. The bound below replaces its setup check.
 set_input_delay  {*}$core   0 [get_ports rst_n]
 set_input_delay  {*}$config 0 [get_ports cfg_rst_n]
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports {rst_n cfg_rst_n}]    ;# asynchronous, into a two-stage synchronizer
-set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]                         ;# asynchronous, no launching edge
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]                         ;# asynchronous, the synchronizer takes any arrival
