@@ -158,6 +158,10 @@ def main():
                 break
 
     print(f"filter stage balance from {report} ({kind} report, {len(endpoints)} endpoints)")
+    if args.odb:
+        parasitics = f"parasitics from {args.spef}" if args.spef else "parasitics estimated from placement"
+        clocks = "propagated clocks" if args.propagated else "ideal clocks"
+        print(f"timed at SS on {args.odb} with {parasitics} and {clocks}")
     print()
     print(f"{'stage':<7}{'endpoints':>10}{'worst_ps':>11}  endpoint")
     failures, worst = [], {}
