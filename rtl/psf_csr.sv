@@ -34,10 +34,24 @@ module psf_csr (
   localparam logic [5:0] ADDR_HOLD_CYCLES  = 6'h09;
   localparam logic [5:0] ADDR_PAIR_COUNT   = 6'h0A;
 
+  // Add 0, 1 or 2 and stop at all ones. Bit 0 takes the step's low bit and
+  // bits 31:1 add one carry. The carry masks are a prefix AND tree of five
+  // levels, written out so that synthesis does not build a ripple chain.
   function automatic logic [31:0] saturated(input logic [31:0] count, input logic [1:0] step);
-    logic [32:0] sum;
-    sum = {1'b0, count} + 33'(step);
-    saturated = sum[31:0] | {32{sum[32]}};
+    logic        carry;
+    logic [31:0] ones;
+    carry = step[1] || (step[0] && count[0]);
+    ones  = {count[31:1], 1'b1};
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 31; i >= span; i--) begin
+        ones[i] = ones[i] && ones[i-span];
+      end
+    end
+    saturated[0] = count[0] ^ step[0];
+    for (int i = 1; i < 32; i++) begin
+      saturated[i] = count[i] ^ (carry && ones[i-1]);
+    end
+    saturated = saturated | {32{carry && ones[31]}};
   endfunction
 
   logic        busy;

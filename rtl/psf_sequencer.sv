@@ -355,14 +355,27 @@ module psf_sequencer #(
   assign take[1] = closing[1] && |unclaimed && !(single && take[0]);
 
   // The batch ends when no cell is left and each stream issues the last read
-  // of its only open cell, or has none.
+  // of its only open cell, or has none. With one open cell per stream the
+  // picks are fixed, so this needs no issue logic.
+  logic [1:0] one_open;
+  logic [1:0] none_open;
+  logic [1:0] open_at_last;
+  logic [2:0] open_bank [2];
+  logic       final_conflict;
+
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      stream_done[s] = !(slot_open[2*s] || slot_open[2*s+1]) || (slot_open[2*s] != slot_open[2*s+1] && closing[s]);
+      one_open[s]     = slot_open[2*s] != slot_open[2*s+1];
+      none_open[s]    = !(slot_open[2*s] || slot_open[2*s+1]);
+      open_at_last[s] = slot_open[2*s] ? slot_at_last[2*s] : slot_at_last[2*s+1];
+      open_bank[s]    = slot_open[2*s] ? slot_bank[2*s] : slot_bank[2*s+1];
     end
   end
 
-  assign batch_end   = state == BATCH && unclaimed == '0 && stream_done[0] && stream_done[1];
+  assign final_conflict = one_open[0] && open_bank[0] == open_bank[1];
+  assign stream_done[0] = none_open[0] || (one_open[0] && open_at_last[0]);
+  assign stream_done[1] = none_open[1] || (one_open[1] && open_at_last[1] && !final_conflict);
+  assign batch_end      = state == BATCH && unclaimed == '0 && stream_done[0] && stream_done[1];
   assign start_batch = batch_end && next_exists;
 
   assign capture_offset = {1'b0, read_cursor[0]} - capture_base;
