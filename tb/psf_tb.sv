@@ -32,11 +32,11 @@ module psf_tb;
   // Bench limits
   // ==========================================================================
 
-  localparam int  ACK_TIMEOUT     = 2000;      // configuration clocks
-  localparam int  IMPORT_TIMEOUT  = 20000;     // core clocks without a beat taken
-  localparam int  POLL_LIMIT      = 4000;      // STATUS reads while waiting for BUSY low
-  localparam int  PRINT_LIMIT     = 40;
-  localparam longint WATCHDOG     = 400000;    // core clocks per run
+  localparam int     ACK_TIMEOUT    = 2000;     // configuration clocks
+  localparam int     IMPORT_TIMEOUT = 20000;    // core clocks without a beat taken
+  localparam int     POLL_LIMIT     = 4000;     // STATUS reads while waiting for BUSY low
+  localparam int     PRINT_LIMIT    = 40;
+  localparam longint WATCHDOG       = 400000;   // core clocks per run
 
   // A run lasts its schedule, plus the cycles held by backpressure, plus a
   // fixed overhead. The overhead covers the START decode, the pipeline of
@@ -264,7 +264,6 @@ module psf_tb;
 
   // Expected records: 1 while waiting, 2 once taken
   byte         expected [bit [47:0]];
-  string       armed_name;
   int          armed_records;
   logic [31:0] armed_flags;
   int          armed_cycles_min;
@@ -272,7 +271,6 @@ module psf_tb;
   int          armed_stalls_min;
   int          armed_stalls_max;
   int          taken;
-  int          taken_total;
   int          ready_mode  [2];
   int          burst_left  [2];
   bit          burst_on    [2];
@@ -283,7 +281,6 @@ module psf_tb;
     expected.delete();
     for (int i = 0; i < case_records; i++)
       expected[case_record(i)] = 1;
-    armed_name       = case_name;
     armed_records    = case_records;
     armed_flags      = case_flags;
     armed_cycles_min = case_cycles_min;
@@ -295,7 +292,6 @@ module psf_tb;
 
   task automatic arm_nothing();
     expected.delete();
-    armed_name       = "nothing";
     armed_records    = 0;
     armed_flags      = '0;
     armed_cycles_min = 0;
@@ -350,7 +346,6 @@ module psf_tb;
       else
         expected[data] = 2;
       taken++;
-      taken_total++;
     end
     held_valid[lane] = valid && !ready;
     held_data[lane] = data;
@@ -755,7 +750,6 @@ module psf_tb;
     ack_low_expected = 1'b0;
     reset_assert_cycle = 0;
     taken = 0;
-    taken_total = 0;
     for (int lane = 0; lane < 2; lane++) begin
       ready_mode[lane] = READY_ALWAYS;
       burst_left[lane] = 0;
@@ -792,10 +786,10 @@ module psf_tb;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    $display("info  run %s, core clock %0.4f ns", test_name, core_period);
 
     // Power-up reset
     repeat (10) @(posedge cfg_clk);
+    $display("info  run %s, core clock %0.4f ns", test_name, core_period);
     checks_live = 1'b1;
     imp_closed_expected = 1'b1;
     lanes_idle_expected = 1'b1;

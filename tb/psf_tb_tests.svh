@@ -81,7 +81,6 @@ endtask
 // ============================================================================
 
 task automatic test_backpressure();
-  logic [31:0] status;
   int beats_before;
 
   set_lanes(READY_RANDOM, READY_BURST);
