@@ -321,25 +321,32 @@ to 13, and the two halves use disjoint banks.
 6.3 Streams
 -----------
 
-Each stream reads one atom per clock and has two open cells. Stream 0 takes
-cells from the front of the list and stream 1 from the back. A stream that
-finishes a cell takes the next untaken cell from its own end of the list, so
-when the cells are uneven the streams still meet wherever the work divides
-evenly. A cell is taken by one stream only. When no cell is left, each
-stream finishes its open cells.
+Each stream reads one atom per clock and has up to two open cells. Stream 0
+takes cells from the front of the list and stream 1 from the back, and a
+cell is taken by one stream only. At the start of a batch the cells open in
+the order stream 0, stream 1, stream 0, stream 1.
 
-With two cells open, a stream interleaves them. When one of them is the home
-cell, the stream reads the home cell on one issue in four and the other cell
-on the other three, so the home cell's high pass rate is spread over the
-batch. Otherwise the stream alternates between its two cells. A stream with
-one open cell reads it on every issue. Stream 0 therefore interleaves the
-home cell with its corner and edge cells, and stream 1 interleaves its face
-cells (positions 13, 11 and 9) with its edge cells (positions 12, 10 and 8).
+After that, a stream with fewer than two open cells takes the next untaken
+cell from its own end of the list when it has no open cell at all, or when
+the reads left in its open cells are fewer than those of the other stream.
+Stream 0 also takes on equal counts. The counts are those at the start of
+the cycle, and the cell opens in the next cycle. This keeps the two streams'
+work level, so they end a batch close together whether the cells are full or
+uneven. When no cell is left, each stream finishes its open cells.
 
-A stream takes its next cell without losing an issue cycle where the cell
-is known in time. When stream 0 and stream 1 address the same bank in one
-cycle, stream 1 waits for that cycle and issues the same read in a later
-cycle. Each such cycle is counted in STALL_CYCLES.
+With two cells open, a stream interleaves them. Each stream counts its
+issues from the start of the batch. When one of its cells is the home cell,
+the stream reads the home cell on every issue whose count is a multiple of
+four and the other cell on the other three, so the home cell's high pass
+rate is spread over the batch. Otherwise the stream reads its older cell on
+even counts and its newer cell on odd counts. A stream with one open cell
+reads it on every issue. Stream 0 therefore interleaves the home cell with
+its corner and edge cells, and stream 1 interleaves its face cells
+(positions 13, 11 and 9) with its edge cells (positions 12, 10 and 8).
+
+When stream 0 and stream 1 address the same bank in one cycle, stream 1
+waits for that cycle and issues the same read in a later cycle. Each such
+cycle is counted in STALL_CYCLES.
 
 A batch ends when both streams have issued their last read. The next batch
 starts in the following cycle, so its reads follow the old batch's reads in
@@ -350,9 +357,10 @@ reads reach the filters.
 6.4 Throughput
 --------------
 
-With all 14 cells holding 64 atoms, a batch reads 13 x 64 + (63 - bN) atoms,
-or about 448 per stream. A 64-atom home cell takes 16 batches, about 7,000
-cycles, plus the load sweep and the pipeline depth. The read order keeps the
+With all 14 cells holding 64 atoms, a batch reads 13 x 64 + (63 - bN) atoms.
+Stream 1 keeps its seven full cells, so every batch takes 448 cycles, and a
+64-atom home cell takes 16 batches or 7,172 cycles including the load sweep,
+plus the cell list build and the pipeline depth. The read order keeps the
 offered pair rate below the two records per clock that the lanes carry, so
 with lanes always ready the backpressure holds are few. The goal is at most
 7,400 cycles from START to the end of BUSY for this workload.

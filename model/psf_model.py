@@ -249,14 +249,29 @@ def run_batch(entries, reading):
     for stream in ((0, 1, 0, 1) if alternate_take else (0, 0, 1, 1)):
         take(stream)
 
+    def left(stream):
+        return sum(cell.remaining for cell in open_cells[stream])
+
+    # A stream with room takes the next cell only while it has no more reads
+    # left than the other stream, judged on the counts at the start of the
+    # cycle, so the two streams end a batch close together.
+    def wants(stream, before):
+        if len(open_cells[stream]) == 2 or not untaken:
+            return False
+        if not open_cells[stream]:
+            return True
+        mine, theirs = before[stream], before[1 - stream]
+        favoured = stream == (1 if stream1_takes_first else 0)
+        return mine <= theirs if favoured else mine < theirs
+
     cycles = 0
     stalls = 0
     while open_cells[0] or open_cells[1]:
+        before = (left(0), left(1))
         picks = [choose(0), choose(1)]
         if picks[0] and picks[1] and picks[0].bank == picks[1].bank:
             picks[1] = None
             stalls += 1
-        freed = []
         for stream in (0, 1):
             cell = picks[stream]
             if cell is None:
@@ -265,8 +280,8 @@ def run_batch(entries, reading):
             phase[stream] += 1
             if cell.remaining == 0:
                 open_cells[stream].remove(cell)
-                freed.append(stream)
-        for stream in sorted(freed, reverse=stream1_takes_first):
+        takers = [stream for stream in (0, 1) if wants(stream, before)]
+        for stream in sorted(takers, reverse=stream1_takes_first):
             take(stream)
         cycles += 1
     return cycles, stalls
@@ -652,9 +667,9 @@ def command_check(arguments):
     counts = case.store()[1]
     expect("full batch 0", run_batch(batch_entries(case, counts, 5, 0), PRIMARY_READING), (448, 0))
 
-    # Batch 8 has 31 home reads, so stream 0 frees its sixth neighbor before
-    # stream 1 reaches position 7 and takes it: 31 + 7 x 64 reads
-    expect("full batch 8", run_batch(batch_entries(case, counts, 5, 8), PRIMARY_READING)[0], 479)
+    # Batch 8 has 31 home reads, so stream 0 runs out of cells first. Stream 1
+    # holds 448 reads in all, so the batch still takes 7 x 64 cycles
+    expect("full batch 8", run_batch(batch_entries(case, counts, 5, 8), PRIMARY_READING)[0], 448)
 
     # Two cells of one bank on both streams: stream 1 waits until stream 0 ends
     entries = [(1, 7, 10), (4, 7, 10)]
