@@ -103,7 +103,7 @@ CI_ONLY     = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 CI_ODB     ?= $(CHECK_RESULTS)/3_3_place_gp.odb
 CI_CORES   ?=
 
-# signoff exits 0 on an open or partial verdict, so its last line is read too.
+# A SIGNOFF FAIL line fails the step even where signoff exits 0.
 ci-signoff:
 	mkdir -p build
 	set -o pipefail; signoff run signoff/psf.toml $(if $(CI_CORES),-j $(CI_CORES)) --only $(CI_ONLY) --out build/signoff-ci 2>&1 | tee build/signoff-ci.log
