@@ -46,7 +46,7 @@ if {$channel < 4.0} {
 
 # Origins on the site grid in x. In y, a multiple of 2.16 um from the die
 # origin puts the bottom on a row boundary and the metal 4 pins on tracks.
-set site_width 0.054
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 set y_step     2.16
 set y [expr {floor(($core_y1 - $sram_height) / $y_step) * $y_step}]
 

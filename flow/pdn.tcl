@@ -29,7 +29,7 @@ add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 21.60 -of
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 21.60 -offset 4.000
 
 # The default via arrays between metal 6 and 9 break the cut spacing of V6 to
-# V8, so their cut pitch is set to the rule's width plus spacing.
+# V8, so their cuts are spread to the pitches below.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -41,8 +41,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # SRAM grid
 # ----------------------------------------------------------------------------
 
-# Metal 5 straps over each SRAM join its metal 4 supply stripes. They start
-# 1.5 um from the pin edge to leave the pin escape free.
+# Metal 5 straps over each SRAM join its metal 4 supply stripes. The six
+# pairs stay at least 1.5 um from either edge, which leaves the pin escape
+# free in both orientations.
 set halo $::env(MACRO_ROWS_HALO_X)
 define_pdn_grid -name sram -macro -cells fakeram_256x64 -voltage_domains CORE \
   -orient {R0 MY} -halo [list $halo $halo $halo $halo]

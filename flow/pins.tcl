@@ -3,13 +3,8 @@
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-set die   [$block getDieArea]
 set dbu   [$block getDbUnitsPerMicron]
-set die_x0 [expr {[$die xMin] / double($dbu)}]
-set die_y0 [expr {[$die yMin] / double($dbu)}]
-set die_x1 [expr {[$die xMax] / double($dbu)}]
-set die_y1 [expr {[$die yMax] / double($dbu)}]
-set width  [expr {$die_x1 - $die_x0}]
+set width [expr {[[$block getDieArea] dx] / double($dbu)}]
 
 # Ports matching a pattern, bits in ascending order
 proc ports {pattern} {
@@ -18,8 +13,13 @@ proc ports {pattern} {
 
 # Spread ports evenly along one edge between two coordinates
 proc spread {names edge from to} {
-  global die_x0 die_y0 die_x1 die_y1
-  set count [llength $names]
+  set die    [[ord::get_db_block] getDieArea]
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set die_x0 [expr {[$die xMin] / double($dbu)}]
+  set die_y0 [expr {[$die yMin] / double($dbu)}]
+  set die_x1 [expr {[$die xMax] / double($dbu)}]
+  set die_y1 [expr {[$die yMax] / double($dbu)}]
+  set count  [llength $names]
   set step  [expr {$count > 1 ? ($to - $from) / ($count - 1.0) : 0.0}]
   if {$count == 1} {
     set from [expr {($from + $to) / 2.0}]
@@ -64,14 +64,15 @@ spread [concat lane1_valid lane1_ready [ports lane1_data*]] south [expr {0.51 * 
 # The pass-through bus enters and leaves at the same height bit for bit, so
 # that neighboring copies abut. It is spread over the SRAM band, which blocks
 # nothing on metal 6.
-set band_y0 $die_y1
+set top     [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set band_y0 $top
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set band_y0 [expr {min($band_y0, [[$inst getBBox] yMin] / double($dbu))}]
   }
 }
 set band_from [expr {$band_y0 + 1.0}]
-set band_to   [expr {$die_y1 - 2.0}]
+set band_to   [expr {$top - 2.0}]
 
 spread [concat fret_in_valid  [ports fret_in_data*]]  west $band_from $band_to
 spread [concat fret_out_valid [ports fret_out_data*]] east $band_from $band_to
