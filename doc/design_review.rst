@@ -28,7 +28,7 @@ Block: Ports and Registers (Ports).
      - Medium
      - Every simulation uses the block's SRAM model, which writes plainly and
        starts unknown (Spec 5.1).
-     - Bench run covering overwrite
+     - Bench run ``config`` (a slot written twice)
    * - 2
      - At a cutoff of one cell edge the home-cell sweep offers about 3.6
        passing pairs per clock to two lanes. Cycle estimates gave 8,060 to
@@ -48,15 +48,14 @@ Block: Ports and Registers (Ports).
      - High
      - Each home register has a valid bit, set only below the count, and the
        load sweep reads min(N, C) slots (Spec 6.1).
-     - Bench run covering partial cells (counts not a multiple of N, below N
-       and zero)
+     - Bench run ``partial`` (counts not a multiple of N, below N and zero)
    * - 4
      - Atoms are imported under REGION 8 x 2 x 2, then REGION 4 x 4 x 2 is
        written and a run started. Cell 5 is walked with the words of cell 9.
      - Medium
      - A REGION write clears every cell count, and REGION is written before
        the imports (Ports 5.3).
-     - Bench run covering region shapes (REGION rewritten after imports)
+     - Bench run ``config`` (REGION rewritten after imports) and ``shapes``
    * - 5
      - With CUTOFF at 1.5 cell edges squared, a pair 1.2 cell edges apart
        passes the compare, but the partner's cell lies outside the half-shell
@@ -64,7 +63,7 @@ Block: Ports and Registers (Ports).
      - Medium
      - CUTOFF accepts at most 1.0 cell edge squared, and a larger write is
        dropped and sets WERR (Ports 5.3).
-     - Bench run covering configuration rules
+     - Bench run ``config`` (CUTOFF of 1.25 dropped, WERR set, old value kept)
    * - 6
      - A core reset just after the core acknowledges a read. The
        configuration side catches the cleared acknowledge or misses it, so
@@ -74,7 +73,8 @@ Block: Ports and Registers (Ports).
      - The core's request synchronizer has no reset. The core clears its
        acknowledge and read data only while the synchronized request is low,
        and acts only on a request seen with its acknowledge low (Spec 3.4).
-     - Bench run covering core reset (during a read and during START)
+     - Bench runs ``reset_core`` (reset swept across a read) and
+       ``reset_start`` (reset swept across a START write)
    * - 7
      - The sequencer is idle one cycle after its last issue, but the last
        pairs are compared up to seven cycles later and may wait at the lanes.
@@ -83,15 +83,16 @@ Block: Ports and Registers (Ports).
      - Medium
      - BUSY lasts until no SRAM read, filter stage, pair FIFO or lane queue
        holds an entry, and writes and imports wait for it (Spec 8.3).
-     - Bench run covering backpressure (write and import tried after the
-       last issue)
+     - Bench run ``backpressure`` (writes and an import tried while the
+       lanes hold the last records)
    * - 8
      - A core reset of 10 cycles clears the pass-through valid bits and drops
        ten of the neighbor's force words, because the bus has no ready.
      - Medium
      - The 514 pass-through flip-flops have no reset and forward through a
        core reset (Spec 3.3).
-     - Bench run covering core reset, every pass-through word checked
+     - Bench run ``reset_core``, with every pass-through word checked in
+       every run
    * - 9
      - Filter split at SS. The last stage (final compression, 36-bit adder,
        compare, write enable and the wire to distant FIFOs) came to about
@@ -110,8 +111,8 @@ Block: Ports and Registers (Ports).
      - Medium
      - Each lane has a two-entry output queue whose head and count follow the
        ready input directly, and the outputs are registers (Spec 8.2).
-     - Bench run covering backpressure (random lane ready, every record
-       counted once)
+     - Bench run ``backpressure`` (random and bursty lane ready, every
+       record counted once)
    * - 11
      - A run ends while the link holds the next step's atoms with
        ``imp_valid`` high. About 50 atoms are taken before the host can read
@@ -121,8 +122,8 @@ Block: Ports and Registers (Ports).
      - High
      - The import port closes on START and reopens only on CLEAR or REGION,
        and after a core reset only on REGION (Ports 5.3 and 6).
-     - Bench run covering import gating (``imp_valid`` held high across the
-       end of a run and a core reset)
+     - Bench runs ``handover`` (``imp_valid`` held high across the end of a
+       run and a core reset) and ``reset_core``
    * - 12
      - CUTOFF is checked on each word. From 1.0 to 0.5 with the low word
        first, the low write would give 0x1_8000_0000 and is dropped, and the
@@ -131,8 +132,7 @@ Block: Ports and Registers (Ports).
      - High
      - The low word is staged, and the CUTOFF_HI write checks and loads all
        33 bits together (Ports 5.3).
-     - Bench run covering configuration rules (cutoff changed in both
-       directions)
+     - Bench run ``config`` (cutoff 1.0, then 0.5, then 1.0, each with a run)
    * - 13
      - The count is the highest atom index plus one. A cell imported at
        slots 0 and 5 walks slots 1 to 4 with stale or unknown words and
@@ -141,8 +141,8 @@ Block: Ports and Registers (Ports).
      - Each cell must be filled from slot 0 without gaps before START, and
        what a gap reads is specified (Ports 4). Valid bits for each slot were
        not added, because they cost 2,048 flip-flops.
-     - Bench run covering overwrite and import order (cells filled out of
-       order, a gap reading the previous atom)
+     - Bench runs ``workload`` and ``partial`` (beats in random order) and
+       ``reset_core`` (slots below the count read the atoms kept in memory)
    * - 14
      - Sharing cells between streams conflicted with interleaving in each
        stream's own banks. With a full home cell whose class 110 and 111
@@ -151,9 +151,9 @@ Block: Ports and Registers (Ports).
        single conflict.
      - Medium
      - Each stream keeps at most two open cells and takes the rest from its
-       own end of one shared list (Spec 6.3). The model follows the same
-       pick order.
-     - Bench run covering uneven cells, cycle count against the model
+       own end of one shared list, while it has no more reads left than the
+       other stream (Spec 6.3). The model follows the same rules.
+     - Bench run ``uneven``, cycle count against the model
    * - 15
      - ``cfg_rst_n`` alone is asserted during a START access, after the core
        has performed it and before ``csr_ack`` returns. A short run ends
@@ -162,7 +162,8 @@ Block: Ports and Registers (Ports).
      - High
      - A configuration reset clears the request only while ``csr_req`` is
        low and holds ``csr_ack`` low while it lasts (Ports 9.1).
-     - Bench run covering configuration reset (run shorter than the reset)
+     - Bench run ``reset_config`` (START held through a configuration reset
+       with a run shorter than the reset)
 
 The outline, the pin counts of every edge, the SRAM read path, the hold
 signal, the broadcast, the port paths, the pass-through, the bank mapping of

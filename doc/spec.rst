@@ -656,25 +656,33 @@ and the runs are listed below.
 
 .. table:: Testbench runs
 
-   ======================  ==================================================================
-   Run                     Content
-   ======================  ==================================================================
-   Workload                One 64-atom home cell with 13 full neighbors, uniform positions,
-                           cutoff 1.0, lanes always ready (``+test=workload``)
-   Partial cells           Home counts not a multiple of N, below N and zero, bank conflicts
-   Uneven cells            Full home cell, class 110 and 111 cells empty, the rest full
-   Backpressure            Random lane ready, lanes stalled after the last issue with a
-                           write and an import tried
-   Core reset              Core reset in mid-traffic, during a control read and during
-                           START, pass-through words checked, access in the first cycle after
-   Configuration reset     Configuration reset in mid-traffic and during START with a run
-                           shorter than the reset, access in the first cycle after
-   Configuration rules     Every dropped write, CUTOFF above 1.0, cutoff changes in both
-                           directions
-   Region shapes           Every region shape, REGION rewritten after imports
-   Import gating           ``imp_valid`` held high across the end of a run and a core reset
-   Overwrite               A slot written twice, cells filled out of order
-   ======================  ==================================================================
+   ================  ==================================================================
+   Run               Content
+   ================  ==================================================================
+   ``workload``      One 64-atom home cell with 13 full neighbors, uniform positions,
+                     cutoff 1.0, lanes always ready
+   ``partial``       Home counts not a multiple of N, below N and zero over a home
+                     range, and corner cells that force bank conflicts
+   ``uneven``        Full home cell, class 110 and 111 cells empty, the rest full, with
+                     the cycle count held to the model's
+   ``backpressure``  Random and bursty lane ready, then lanes stopped after the last
+                     issue with configuration writes and an import tried
+   ``reset_core``    Core reset in mid-run with ``imp_valid`` high, a reset swept across
+                     a control read, memory kept through the reset, access in the
+                     first cycle after it
+   ``reset_start``   Core reset swept across a START write, START never performed twice
+   ``reset_config``  Configuration reset in mid-run, START held through a reset that
+                     outlasts its run, START raised before and during a reset
+   ``handover``      ``imp_valid`` held high across the end of a run and a core reset,
+                     the beat taken in the START cycle
+   ``config``        Reset values, every dropped write, REGION rules, CUTOFF above 1.0,
+                     cutoff changed in both directions, a slot written twice, REGION
+                     rewritten after imports
+   ``shapes``        Every region shape
+   ================  ==================================================================
+
+Every run also checks the pass-through bus on every cycle, the lanes and the
+import port during resets, and the counters after each run.
 
 The workload run prints ``FIGURE home_cell_cycles N`` (core cycles from START
 to the fall of BUSY) and ``FIGURE hold_cycles N`` (from HOLD_CYCLES). It also
