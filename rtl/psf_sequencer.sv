@@ -166,6 +166,7 @@ module psf_sequencer #(
 
   // Open cells: slots 0 and 1 belong to stream 0, slots 2 and 3 to stream 1
   logic [SLOTS-1:0]        slot_open;
+  logic [7:0]              reads_left [2];
   logic [SLOTS-1:0]        slot_home;
   logic [4:0]              slot_cell [SLOTS];
   logic [1:0]              slot_in_bank [SLOTS];
@@ -202,6 +203,7 @@ module psf_sequencer #(
   logic       build_inside;
   logic [4:0] build_cell;
   logic [6:0] build_count;
+  logic       build_present;
 
   assign home_bank    = cell_bank(home_cell, y_step, z_step);
   assign home_in_bank = cell_in_bank(home_cell, in_bank_mask, in_bank_low);
@@ -212,8 +214,9 @@ module psf_sequencer #(
                      && !(build_offset[3:2] == 2'b01 && (home_cell & y_mask) == y_mask)
                      && !(build_offset[5:4] == 2'b01 && (home_cell & z_mask) == z_mask);
 
-  assign build_cell  = home_cell + build_step;
-  assign build_count = counts[7*build_cell +: 7];
+  assign build_cell    = home_cell + build_step;
+  assign build_count   = counts[7*build_cell +: 7];
+  assign build_present = build_inside && build_count != 7'd0;
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic       entry_clk;
@@ -231,7 +234,7 @@ module psf_sequencer #(
     );
 
     always_ff @(posedge entry_clk) begin
-      present <= build_inside && build_count != 7'd0;
+      present <= build_present;
       index   <= build_cell;
       in_bank <= cell_in_bank(build_cell, in_bank_mask, in_bank_low);
       bank    <= cell_bank(build_cell, y_step, z_step);
@@ -250,7 +253,8 @@ module psf_sequencer #(
   // ==========================================================================
 
   // Opening order: stream 0, stream 1, stream 0, stream 1. Stream 0's first
-  // cell is the home entry when the batch has one.
+  // cell is the home entry when the batch has one. The first two and last two
+  // present entries and their number are registered during the list build.
   logic [3:0]         list_first;
   logic [3:0]         list_second;
   logic [3:0]         list_last;
@@ -261,18 +265,6 @@ module psf_sequencer #(
   logic               list_three;
   logic               list_four;
   logic [ENTRIES-1:0] opened;
-
-  assign list_first       = first_entry(entry_present);
-  assign list_second      = first_entry(entry_present & ~(ENTRIES'(1) << list_first));
-  assign list_last        = last_entry(entry_present);
-  assign list_second_last = last_entry(entry_present & ~(ENTRIES'(1) << list_last));
-
-  always_comb begin
-    list_size = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      list_size = list_size + 4'(entry_present[e]);
-    end
-  end
 
   assign list_one   = list_size >= 4'd1;
   assign list_two   = list_size >= 4'd2;
@@ -293,7 +285,13 @@ module psf_sequencer #(
   logic [1:0]         issue;
   logic [1:0]         closing;
   logic [1:0]         older_second;
+  logic [1:0]         room;
+  logic [1:0]         empty;
+  logic [1:0]         want;
+  logic               lighter;
   logic [1:0]         take;
+  logic [1:0]         load_second;
+  logic [SLOTS-1:0]   slot_take;
   logic [1:0]         stream_done;
   logic [SLOTS-1:0]   picked;
   logic [SLOTS-1:0]   slot_at_last;
@@ -345,23 +343,11 @@ module psf_sequencer #(
     end
   end
 
-  // A finished cell is replaced at once from the stream's own end. Stream 0
-  // wins the last cell when both streams finish one in the same cycle.
-  assign front  = first_entry(unclaimed);
-  assign back   = last_entry(unclaimed);
-  assign single = front == back;
-
-  assign take[0] = closing[0] && |unclaimed;
-  assign take[1] = closing[1] && |unclaimed && !(single && take[0]);
-
-  // The batch ends when no cell is left and each stream issues the last read
-  // of its only open cell, or has none. With one open cell per stream the
-  // picks are fixed, so this needs no issue logic.
+  // Open cells per stream
   logic [1:0] one_open;
   logic [1:0] none_open;
   logic [1:0] open_at_last;
   logic [2:0] open_bank [2];
-  logic       final_conflict;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
@@ -371,6 +357,43 @@ module psf_sequencer #(
       open_bank[s]    = slot_open[2*s] ? slot_bank[2*s] : slot_bank[2*s+1];
     end
   end
+
+  // Cell take
+  assign front   = first_entry(unclaimed);
+  assign back    = last_entry(unclaimed);
+  assign single  = front == back;
+  assign lighter = reads_left[0] <= reads_left[1];
+
+  // Room and emptiness count this cycle's closing cell, while the balance
+  // uses the reads left at the start of the cycle. Stream 0 wins a tie and
+  // the last cell.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      room[s]  = !(slot_open[2*s] && slot_open[2*s+1]) || closing[s];
+      empty[s] = none_open[s] || (one_open[s] && closing[s]);
+    end
+  end
+
+  assign want[0] = room[0] && (empty[0] || lighter);
+  assign want[1] = room[1] && (empty[1] || !lighter);
+  assign take[0] = want[0] && |unclaimed;
+  assign take[1] = want[1] && |unclaimed && !(single && take[0]);
+
+  // A take refills the closing slot, or else the empty one. A stream that
+  // declined a cell can take one later, so the empty slot need not be the
+  // one that closed last.
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      load_second[s]   = closing[s] ? pick_second[s] : slot_open[2*s];
+      slot_take[2*s]   = take[s] && !load_second[s];
+      slot_take[2*s+1] = take[s] && load_second[s];
+    end
+  end
+
+  // The batch ends when no cell is left and each stream issues the last read
+  // of its only open cell, or has none. With one open cell per stream the
+  // picks are fixed, so this needs no issue logic.
+  logic final_conflict;
 
   assign final_conflict = one_open[0] && open_bank[0] == open_bank[1];
   assign stream_done[0] = none_open[0] || (one_open[0] && open_at_last[0]);
@@ -396,6 +419,8 @@ module psf_sequencer #(
   logic [5:0]       start_cursor [SLOTS];
   logic [5:0]       start_last [SLOTS];
   logic [SLOTS-1:0] start_at_last;
+  logic [6:0]       start_reads [SLOTS];
+  logic [7:0]       start_left [2];
   logic [3:0]       take_entry [2];
 
   assign start_open[0]  = next_has_home || list_one;
@@ -431,13 +456,18 @@ module psf_sequencer #(
       start_last[0]    = 6'(home_count - 7'd1);
       start_at_last[0] = capture_base + 7'd2 == home_count;
     end
+    for (int k = 0; k < SLOTS; k++) begin
+      start_reads[k] = start_open[k] ? 7'(start_last[k]) - 7'(start_cursor[k]) + 7'd1 : '0;
+    end
   end
+
+  assign start_left[0] = 8'(start_reads[0]) + 8'(start_reads[1]);
+  assign start_left[1] = 8'(start_reads[2]) + 8'(start_reads[3]);
 
   for (genvar k = 0; k < SLOTS; k++) begin : g_slot
     localparam int STREAM = k / 2;
 
     logic       slot_clk;
-    logic       slot_load;
     logic       home;
     logic [4:0] index;
     logic [1:0] in_bank;
@@ -447,11 +477,9 @@ module psf_sequencer #(
     logic [5:0] last;
     logic       at_last;
 
-    assign slot_load = take[STREAM] && picked[k];
-
     psf_clock_gate u_slot_gate (
       .clk     (clk),
-      .enable  (!hold && (start_batch || picked[k])),
+      .enable  (!hold && (start_batch || picked[k] || slot_take[k])),
       .scan_en (scan_en),
       .gclk    (slot_clk)
     );
@@ -466,7 +494,7 @@ module psf_sequencer #(
         cursor  <= start_cursor[k];
         last    <= start_last[k];
         at_last <= start_at_last[k];
-      end else if (slot_load) begin
+      end else if (slot_take[k]) begin
         home    <= 1'b0;
         index   <= entry_cell[take_entry[STREAM]];
         in_bank <= entry_in_bank[take_entry[STREAM]];
@@ -537,7 +565,9 @@ module psf_sequencer #(
       for (int k = 0; k < SLOTS; k++) begin
         if (start_batch) begin
           slot_open[k] <= start_open[k];
-        end else if (picked[k] && closing[k/2] && !take[k/2]) begin
+        end else if (slot_take[k]) begin
+          slot_open[k] <= 1'b1;
+        end else if (picked[k] && closing[k/2]) begin
           slot_open[k] <= 1'b0;
         end
       end
@@ -573,6 +603,7 @@ module psf_sequencer #(
         home_count   <= next_count;
         home_cursor  <= {1'b0, next_home} + 6'd1;
         capture_base <= '0;
+        list_size    <= '0;
         build_entry  <= '0;
         build_offset <= NEIGHBOR_OFFSETS[5:0];
         build_step   <= neighbor_step(NEIGHBOR_OFFSETS[5:0], y_step, z_step);
@@ -583,6 +614,18 @@ module psf_sequencer #(
         load_cursor   <= load_cursor + INDEX_BITS'(1);
         next_exists   <= capture_base < home_count;
         next_has_home <= capture_base + 7'd1 < home_count;
+
+        if (build_present) begin
+          if (list_size == 4'd0) begin
+            list_first <= build_entry;
+          end
+          if (list_size == 4'd1) begin
+            list_second <= build_entry;
+          end
+          list_last        <= build_entry;
+          list_second_last <= list_last;
+          list_size        <= list_size + 4'd1;
+        end
 
         // The next entry's offset and index step are registered one cycle
         // ahead, which keeps the stride additions off the count lookup.
@@ -597,6 +640,30 @@ module psf_sequencer #(
         next_has_home <= capture_base + 7'(HOME_ATOMS + 1) < home_count;
       end
     endcase
+  end
+
+  // Reads left per stream. The sums after a take are formed ahead of the
+  // take decision, which then only selects one.
+  logic [7:0] left_taken [2];
+
+  always_comb begin
+    for (int s = 0; s < 2; s++) begin
+      left_taken[s] = reads_left[s] + 8'(entry_last[take_entry[s]]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      for (int s = 0; s < 2; s++) begin
+        if (start_batch) begin
+          reads_left[s] <= start_left[s];
+        end else if (take[s]) begin
+          reads_left[s] <= issue[s] ? left_taken[s] : left_taken[s] + 8'd1;
+        end else if (issue[s]) begin
+          reads_left[s] <= reads_left[s] - 8'd1;
+        end
+      end
+    end
   end
 
   // Interleave state
@@ -617,7 +684,7 @@ module psf_sequencer #(
         if (start_batch) begin
           older_second[s] <= 1'b0;
         end else if (take[s]) begin
-          older_second[s] <= !pick_second[s];
+          older_second[s] <= !load_second[s];
         end
       end
     end
