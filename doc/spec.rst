@@ -337,8 +337,10 @@ uneven. When no cell is left, each stream finishes its open cells.
 With two cells open, a stream interleaves them. Each stream counts its
 issues from the start of the batch. When one of its cells is the home cell,
 the stream reads the home cell on every issue whose count is a multiple of
-four and the other cell on the other three, so the home cell's high pass
-rate is spread over the batch. Otherwise the stream reads its older cell on
+eight and the other cell on the other seven, so the home cell's high pass
+rate is spread over the batch. With one home read in four, the workload run
+held the pipeline for 202 cycles; with one in eight it held for 153, at the
+same number of issue cycles. Otherwise the stream reads its older cell on
 even counts and its newer cell on odd counts. A stream with one open cell
 reads it on every issue. Stream 0 therefore interleaves the home cell with
 its corner and edge cells, and stream 1 interleaves its face cells

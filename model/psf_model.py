@@ -195,6 +195,10 @@ def pair_records(case):
 
 # The sequencing text leaves five orderings open. Every combination is run,
 # and a case reports the smallest and largest result.
+# The home cell is read on one issue in HOME_SPACING while another cell is
+# open beside it.
+HOME_SPACING = 8
+
 READING_NAMES = (
     "alternate_take",
     "home_first",
@@ -240,8 +244,8 @@ def run_batch(entries, reading):
         home = [cell for cell in cells if cell.position == 0]
         if home:
             other = [cell for cell in cells if cell.position != 0][0]
-            home_turn = 0 if home_first else 3
-            return home[0] if phase[stream] % 4 == home_turn else other
+            home_turn = 0 if home_first else HOME_SPACING - 1
+            return home[0] if phase[stream] % HOME_SPACING == home_turn else other
         older, newer = cells
         lead, trail = (newer, older) if newer_first else (older, newer)
         return lead if phase[stream] % 2 == 0 else trail
@@ -675,7 +679,7 @@ def command_check(arguments):
     entries = [(1, 7, 10), (4, 7, 10)]
     expect("same bank", run_batch(entries, PRIMARY_READING), (20, 10))
 
-    # The home cell and one other: home on one issue in four
+    # The home cell and one other on one stream: every issue is used
     entries = [(0, 0, 4), (13, 4, 12)]
     expect("home interleave", run_batch(entries, (False, True, False, False, False)), (16, 0))
 

@@ -155,7 +155,7 @@ module psf_sequencer #(
   logic                    load_active;
   logic [INDEX_BITS-1:0]   load_cursor;
   logic                    batch_first;
-  logic [1:0]              phase [2];
+  logic [2:0]              phase [2];
 
   // Cell list of the current home cell, list positions 1 to 13
   logic [ENTRIES-1:0]      entry_present;
@@ -313,7 +313,7 @@ module psf_sequencer #(
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       request[s]      = state == BATCH && (slot_open[2*s] || slot_open[2*s+1]);
-      pick_second[s]  = slot_open[2*s+1] && (!slot_open[2*s] || (slot_home[2*s] ? phase[s] != 2'd0 : phase[s][0] ^ older_second[s]));
+      pick_second[s]  = slot_open[2*s+1] && (!slot_open[2*s] || (slot_home[2*s] ? phase[s] != 3'd0 : phase[s][0] ^ older_second[s]));
       read_bank[s]    = slot_bank[2*s + int'(pick_second[s])];
       read_in_bank[s] = slot_in_bank[2*s + int'(pick_second[s])];
       read_cell[s]    = slot_cell[2*s + int'(pick_second[s])];
@@ -675,7 +675,7 @@ module psf_sequencer #(
         if (start_batch) begin
           phase[s] <= '0;
         end else if (issue[s]) begin
-          phase[s] <= phase[s] + 2'd1;
+          phase[s] <= phase[s] + 3'd1;
         end
       end
 
