@@ -1,0 +1,61 @@
+# psf: half-shell pair scheduler and distance filter bank
+
+`psf` is the pair scheduler and distance filter bank of one force-pipeline
+cluster of a molecular-dynamics ASIC, hardened as a flat ASAP7 macro at
+1.125 GHz. It stores one region of 32 cells (2,048 atoms) in eight
+256 x 64 SRAM banks, walks each home cell of a programmed range against its
+13 half-shell neighbor cells with two fetch streams, evaluates eight atom
+pairs per clock in exact integer arithmetic, and sends every pair within the
+programmed cutoff on two 48-bit valid/ready lanes. A 256-bit force-return bus
+of the neighboring cluster crosses the block through two register stages.
+The chip carries 16 copies.
+
+![Placed block, run 002](runs/img/002-place.png)
+
+The specification is in [doc/spec.rst](doc/spec.rst), the ports and
+registers in [doc/interface.rst](doc/interface.rst), the review findings in
+[doc/design_review.rst](doc/design_review.rst) and the notes for chip
+integration in [doc/integration.rst](doc/integration.rst).
+
+## Status
+
+The block is **not signed off**. The full-size RTL passes its testbench and
+the throughput goal, and the design has been placed at the real clock.
+Clock tree, routing, GDS and a whole sign-off run are in progress. Figures
+below come from the runs named, at the commits named.
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Testbench, ten runs | BENCH PASS | pass | `make bench` | 5e3941e |
+| Home cell cycles (workload run) | at most 7,400 | 7,362 (153 hold cycles) | `make bench` | 5e3941e |
+| Latency, bank address to FIFO write | at most 11 cycles | 7 on the pair path, 9 on the longest register path (RTL) | `make check-latency-rtl` | 4afecd7 |
+| Placed cells | about 50,000 | 49,181 plus 3,555 taps, `HOME_ATOMS` = 4 | run 002 | a0a5851 |
+| Outline | 3:2 at 53% | 187.92 x 125.28 um die, 52.8% | run 001 | 461523b |
+| Setup at SS, placed | WNS no worse than -44 ps | -89 ps | run 002 | a0a5851 |
+| Filter stage balance | within 80 ps | 646 ps (placed) | run 002 | a0a5851 |
+| SLVT share | at most 25% | 4.9% (placed) | run 002 | a0a5851 |
+| Setup and hold, routed, every mode and corner | no violation | not yet run | | |
+| Static IR drop | 3% per rail | not yet run | | |
+| DRC, LVS, antennas | clean | not yet run | | |
+
+Open items stand in [signoff/pending](signoff/pending) with their figures.
+
+## Tools
+
+The project needs the machine's `signoff` command, which is its sign-off,
+and the installed EDA tools: Yosys (with `read_slang`), OpenROAD and
+OpenSTA, OpenROAD-flow-scripts in `$FLOW_HOME` with its ASAP7 platform,
+Verilator 5, Icarus Verilog and KLayout, and Python 3.
+
+## Use
+
+| Command | Result |
+|---|---|
+| `make ci` | The test command of CI (`.ci/run` calls it): lock, design, bench and mutants, the flow through global placement with its checks, the early sign-off run, the floorplan and latency checks |
+| `make bench` | The testbench on the RTL through `signoff` |
+| `make synth`, `make floorplan`, `make place` | The flow to each stage, one database per stage under `build/flow` |
+| `make cts`, `make route`, `make finish` | The back end to GDS |
+| `make signoff` | The whole block from a clean checkout to GDS, then `signoff run signoff/psf.toml` and the block's own checks |
+| `python3 model/psf_model.py generate` | The testbench cases in `tests/cases` from the reference model |
+
+`build/` holds every result and is not committed.
