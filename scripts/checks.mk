@@ -96,9 +96,9 @@ checks:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Mutants join once the testbench passes: make ci CI_MUTANTS=1.
+# Mutants run since the testbench passes; CI_MUTANTS=0 leaves them out.
 comma      := ,
-CI_MUTANTS ?= 0
+CI_MUTANTS ?= 1
 CI_ONLY     = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 CI_ODB     ?= $(CHECK_RESULTS)/3_3_place_gp.odb
 CI_CORES   ?=
