@@ -118,9 +118,27 @@ ci-floorplan:
 	$(CHECK_PYTHON) scripts/floorplan.py $(CI_ODB) --synth $(CHECK_RESULTS)/1_2_yosys.v --chains if-stitched \
 	  --dump $(CHECK_WORK)/floorplan/ci.tsv
 
+# Every step runs, and each is counted. The early run and the floorplan
+# check need the placed database, so they fail unrun when the flow fails.
+CI_STEPS := ci-signoff ci-flow ci-early ci-floorplan check-latency-rtl
+
 ci:
-	$(MAKE) ci-signoff
-	$(MAKE) ci-flow
-	$(MAKE) ci-early
-	$(MAKE) ci-floorplan
-	$(MAKE) check-latency-rtl
+	@passed=0; failed=0; placed=1; \
+	for step in $(CI_STEPS); do \
+	  if [ $$placed = 0 ] && { [ $$step = ci-early ] || [ $$step = ci-floorplan ]; }; then \
+	    echo "=== CI step $$step failed: not run, because the flow failed"; \
+	    failed=$$((failed + 1)); \
+	    continue; \
+	  fi; \
+	  echo "=== CI step $$step"; \
+	  if $(MAKE) -f $(firstword $(MAKEFILE_LIST)) $$step; then \
+	    echo "=== CI step $$step passed"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "=== CI step $$step failed"; \
+	    failed=$$((failed + 1)); \
+	    if [ $$step = ci-flow ]; then placed=0; fi; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
