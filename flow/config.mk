@@ -78,6 +78,9 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Scan chains are stitched on the global placement, ahead of the stock repair
+export PRE_RESIZE_TCL         = $(FLOW_DIR)/scan_stitch.tcl
+
 # ----------------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------------

@@ -61,12 +61,9 @@ set_input_delay  {*}$core -min 0   [get_ports {fret_in_valid fret_in_data[*]}]
 set_output_delay {*}$core -max 489 [get_ports {fret_out_valid fret_out_data[*]}]
 set_output_delay {*}$core -min 0   [get_ports {fret_out_valid fret_out_data[*]}]
 
-# Scan chains 0 to 6 carry no traffic while scan_en is low. A zero external
-# delay keeps their ends timed once the chains are stitched.
-set_input_delay  {*}$core -max 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_input_delay  {*}$core -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$core -max 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# Scan chains 0 to 6
+set_input_delay  {*}$core 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 
 # ----------------------------------------------------------------------------
 # cfg_clk interfaces
@@ -80,11 +77,21 @@ set_input_delay  {*}$config -min 0    [get_ports {csr_req csr_we csr_addr[*] csr
 set_output_delay {*}$config -max 2000 [get_ports {csr_ack csr_rdata[*]}]
 set_output_delay {*}$config -min 0    [get_ports {csr_ack csr_rdata[*]}]
 
-# Scan chain 7, as chains 0 to 6
-set_input_delay  {*}$config -max 0 [get_ports {scan_in[7]}]
-set_input_delay  {*}$config -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$config -max 0 [get_ports {scan_out[7]}]
-set_output_delay {*}$config -min 0 [get_ports {scan_out[7]}]
+# Scan chain 7
+set_input_delay  {*}$config 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$config 0 [get_ports {scan_out[7]}]
+
+# ----------------------------------------------------------------------------
+# Scan ports
+# ----------------------------------------------------------------------------
+
+# The chains carry no traffic while scan_en is low, and the shift mode holds
+# them to the tester's budget. Here the zero delays above give each end its
+# clock, and one core period bounds it in place of a port budget.
+set_max_delay -ignore_clock_latency 888.8 -from [get_ports {scan_in[*]}]     ;# shift data only, budgeted in the shift mode
+set_max_delay -ignore_clock_latency 888.8 -to   [get_ports {scan_out[*]}]    ;# shift data only, budgeted in the shift mode
+set_false_path -hold -from [get_ports {scan_in[*]}]                          ;# shift data only, held in the shift mode
+set_false_path -hold -to   [get_ports {scan_out[*]}]                         ;# shift data only, held in the shift mode
 
 # ----------------------------------------------------------------------------
 # Crossings and asynchronous resets
