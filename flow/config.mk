@@ -93,6 +93,8 @@ export TNS_END_PERCENT    = 100
 # Clock tree
 # ----------------------------------------------------------------------------
 
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
