@@ -34,6 +34,10 @@ module psf_filter (
   // Tallest column of the folded 17-bit square
   localparam int ROWS = 9;
 
+  // Bits of r2 added in stage 3, the rest in stage 4
+  localparam int LOW_BITS  = 16;
+  localparam int HIGH_BITS = R2_BITS - LOW_BITS;
+
   // Folded square: bit a[i] alone sits in column 2i and each product
   // a[i] & a[j] with i < j in column i + j + 1. The terms of a column are
   // packed into its lowest rows. The result encodes i * 17 + j, or -1.
@@ -125,14 +129,17 @@ module psf_filter (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2  Squares and their sum in carry-save form
+  // Stage 2  Squares in carry-save form
   // --------------------------------------------------------------------------
 
   logic [2:0][SQUARE_BITS-1:0] square_sum;
   logic [2:0][SQUARE_BITS-1:0] square_carry;
 
+  // The rows are declared here rather than in the generate block, so that
+  // synthesis keeps naming the magnitude flip-flops after stage1_magnitude.
+  logic [2:0][ROWS-1:0][R2_BITS-1:0] term;
+
   for (genvar axis = 0; axis < 3; axis++) begin : g_square
-    logic [ROWS-1:0][R2_BITS-1:0] term;
     logic [1:0][R2_BITS-1:0]      level1_a;
     logic [1:0][R2_BITS-1:0]      level1_b;
     logic [1:0][R2_BITS-1:0]      level1_c;
@@ -146,18 +153,18 @@ module psf_filter (
       for (genvar column = 0; column < R2_BITS; column++) begin : g_column
         localparam int TERM = square_term(column, row);
         if (TERM < 0) begin : g_empty
-          assign term[row][column] = 1'b0;
+          assign term[axis][row][column] = 1'b0;
         end else begin : g_product
-          assign term[row][column] = stage1_magnitude[axis][TERM / MAGNITUDE_BITS]
-                                   & stage1_magnitude[axis][TERM % MAGNITUDE_BITS];
+          assign term[axis][row][column] = stage1_magnitude[axis][TERM / MAGNITUDE_BITS]
+                                         & stage1_magnitude[axis][TERM % MAGNITUDE_BITS];
         end
       end
     end
 
     // Nine rows to two
-    assign level1_a = carry_save(term[0], term[1], term[2]);
-    assign level1_b = carry_save(term[3], term[4], term[5]);
-    assign level1_c = carry_save(term[6], term[7], term[8]);
+    assign level1_a = carry_save(term[axis][0], term[axis][1], term[axis][2]);
+    assign level1_b = carry_save(term[axis][3], term[axis][4], term[axis][5]);
+    assign level1_c = carry_save(term[axis][6], term[axis][7], term[axis][8]);
     assign level2_a = carry_save(level1_a[0], level1_a[1], level1_b[0]);
     assign level2_b = carry_save(level1_b[1], level1_c[0], level1_c[1]);
     assign level3   = carry_save(level2_a[0], level2_a[1], level2_b[0]);
@@ -167,25 +174,12 @@ module psf_filter (
     assign square_carry[axis] = level4[1][SQUARE_BITS-1:0];
   end
 
-  // The first two levels of the sum of squares are taken into this stage to
-  // balance it against stage 3, which then holds one level and the adder.
-  logic [1:0][R2_BITS-1:0] sum_level1_a;
-  logic [1:0][R2_BITS-1:0] sum_level1_b;
-  logic [1:0][R2_BITS-1:0] sum_level2;
-  logic [2:0][R2_BITS-1:0] partial_sum;
-
-  // Six rows to three
-  assign sum_level1_a = carry_save(R2_BITS'(square_sum[0]), R2_BITS'(square_carry[0]), R2_BITS'(square_sum[1]));
-  assign sum_level1_b = carry_save(R2_BITS'(square_carry[1]), R2_BITS'(square_sum[2]), R2_BITS'(square_carry[2]));
-  assign sum_level2   = carry_save(sum_level1_a[0], sum_level1_a[1], sum_level1_b[0]);
-
-  assign partial_sum = {sum_level1_b[1], sum_level2[1], sum_level2[0]};
-
-  logic                    stage2_clk;
-  logic                    stage2_valid;
-  logic [2:0][R2_BITS-1:0] stage2_partial_sum;
-  logic [10:0]             stage2_home_slot;
-  logic [10:0]             stage2_nb_slot;
+  logic                        stage2_clk;
+  logic                        stage2_valid;
+  logic [2:0][SQUARE_BITS-1:0] stage2_square_sum;
+  logic [2:0][SQUARE_BITS-1:1] stage2_square_carry;
+  logic [10:0]                 stage2_home_slot;
+  logic [10:0]                 stage2_nb_slot;
 
   psf_clock_gate u_stage2_gate (
     .clk     (clk),
@@ -194,10 +188,14 @@ module psf_filter (
     .gclk    (stage2_clk)
   );
 
+  // Bit 0 of a carry row is always zero and is not stored
   always_ff @(posedge stage2_clk) begin
-    stage2_partial_sum <= partial_sum;
-    stage2_home_slot   <= stage1_home_slot;
-    stage2_nb_slot     <= stage1_nb_slot;
+    stage2_square_sum      <= square_sum;
+    stage2_square_carry[0] <= square_carry[0][SQUARE_BITS-1:1];
+    stage2_square_carry[1] <= square_carry[1][SQUARE_BITS-1:1];
+    stage2_square_carry[2] <= square_carry[2][SQUARE_BITS-1:1];
+    stage2_home_slot       <= stage1_home_slot;
+    stage2_nb_slot         <= stage1_nb_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -209,21 +207,35 @@ module psf_filter (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3  Exact r2
+  // Stage 3  Sum of squares and low half of r2
   // --------------------------------------------------------------------------
 
+  logic [1:0][R2_BITS-1:0] sum_level1_a;
+  logic [1:0][R2_BITS-1:0] sum_level1_b;
+  logic [1:0][R2_BITS-1:0] sum_level2;
   logic [1:0][R2_BITS-1:0] sum_level3;
-  logic [R2_BITS-1:0]      r2;
+  logic [LOW_BITS:0]       low_sum;
 
-  assign sum_level3 = carry_save(stage2_partial_sum[0], stage2_partial_sum[1], stage2_partial_sum[2]);
+  // Six rows to two
+  assign sum_level1_a = carry_save(R2_BITS'(stage2_square_sum[0]),
+                                   R2_BITS'({stage2_square_carry[0], 1'b0}),
+                                   R2_BITS'(stage2_square_sum[1]));
+  assign sum_level1_b = carry_save(R2_BITS'({stage2_square_carry[1], 1'b0}),
+                                   R2_BITS'(stage2_square_sum[2]),
+                                   R2_BITS'({stage2_square_carry[2], 1'b0}));
+  assign sum_level2   = carry_save(sum_level1_a[0], sum_level1_a[1], sum_level1_b[0]);
+  assign sum_level3   = carry_save(sum_level2[0], sum_level2[1], sum_level1_b[1]);
 
-  assign r2 = sum_level3[0] + sum_level3[1];
+  assign low_sum = sum_level3[0][LOW_BITS-1:0] + sum_level3[1][LOW_BITS-1:0];
 
-  logic               stage3_clk;
-  logic               stage3_valid;
-  logic [R2_BITS-1:0] stage3_r2;
-  logic [10:0]        stage3_home_slot;
-  logic [10:0]        stage3_nb_slot;
+  logic                      stage3_clk;
+  logic                      stage3_valid;
+  logic [LOW_BITS-1:0]       stage3_r2_low;
+  logic                      stage3_low_carry;
+  logic [R2_BITS-1:LOW_BITS] stage3_sum_high;
+  logic [R2_BITS-1:LOW_BITS] stage3_carry_high;
+  logic [10:0]               stage3_home_slot;
+  logic [10:0]               stage3_nb_slot;
 
   psf_clock_gate u_stage3_gate (
     .clk     (clk),
@@ -233,9 +245,12 @@ module psf_filter (
   );
 
   always_ff @(posedge stage3_clk) begin
-    stage3_r2        <= r2;
-    stage3_home_slot <= stage2_home_slot;
-    stage3_nb_slot   <= stage2_nb_slot;
+    stage3_r2_low     <= low_sum[LOW_BITS-1:0];
+    stage3_low_carry  <= low_sum[LOW_BITS];
+    stage3_sum_high   <= sum_level3[0][R2_BITS-1:LOW_BITS];
+    stage3_carry_high <= sum_level3[1][R2_BITS-1:LOW_BITS];
+    stage3_home_slot  <= stage2_home_slot;
+    stage3_nb_slot    <= stage2_nb_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -247,12 +262,41 @@ module psf_filter (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4  Cutoff compare and record
+  // Stage 4  High half of r2, cutoff compare and record
   // --------------------------------------------------------------------------
 
+  logic [HIGH_BITS-1:0] r2_high;
+  logic [R2_BITS-1:0]   r2;
+
+  assign r2_high = stage3_sum_high + stage3_carry_high + HIGH_BITS'(stage3_low_carry);
+  assign r2      = {r2_high, stage3_r2_low};
+
+  // The compare does not wait for r2_high. With S and K for the stored sum
+  // and carry of the high half, c for the low carry and C for the cutoff's
+  // high half, r2 <= cutoff holds when C + ~S + ~K + !c + low_pass reaches
+  // 2**(HIGH_BITS+1). One carry-save level takes the first three terms, !c
+  // fills bit 0 of its carry row and low_pass is the carry in, so only the
+  // top carry of one more add is needed.
+  logic                    low_pass;
+  logic [HIGH_BITS-1:0]    cutoff_high;
+  logic [1:0][R2_BITS-1:0] compare_row;
+  logic [HIGH_BITS+2:0]    compare_total;
+  logic                    pass;
+
+  assign low_pass    = stage3_r2_low <= cutoff[LOW_BITS-1:0];
+  assign cutoff_high = HIGH_BITS'(cutoff[32:LOW_BITS]);
+
+  assign compare_row = carry_save({{LOW_BITS{1'b0}}, cutoff_high},
+                                  {{LOW_BITS{1'b0}}, ~stage3_sum_high},
+                                  {{LOW_BITS{1'b0}}, ~stage3_carry_high});
+
+  assign compare_total = {compare_row[0][HIGH_BITS+1:0], 1'b1}
+                       + {compare_row[1][HIGH_BITS+1:1], !stage3_low_carry, low_pass};
+  assign pass          = compare_total[HIGH_BITS+2];
+
   // A passing r2 is at most 2**32, so bits 32:7 hold it without overflow
-  assign rec_valid = stage3_valid && stage3_r2 <= R2_BITS'(cutoff);
-  assign rec_data  = {stage3_r2[32:7], stage3_nb_slot, stage3_home_slot};
+  assign rec_valid = stage3_valid && pass;
+  assign rec_data  = {r2[32:7], stage3_nb_slot, stage3_home_slot};
 
   assign active = stage1_valid || stage2_valid || stage3_valid;
 

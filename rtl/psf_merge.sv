@@ -22,6 +22,49 @@ module psf_merge #(
   output logic                  active
 );
 
+  // Both functions below count set bits in trees rather than in a chain
+  // through every FIFO, so that a choice takes log2(FILTERS) levels.
+
+  // At least one, two and three set bits
+  function automatic logic [2:0] count_all(input logic [FILTERS-1:0] request);
+    logic [FILTERS-1:0] one;
+    logic [FILTERS-1:0] two;
+    logic [FILTERS-1:0] three;
+    one   = request;
+    two   = '0;
+    three = '0;
+    for (int span = 1; span < FILTERS; span = span * 2) begin
+      for (int i = 0; i + span < FILTERS; i = i + 2 * span) begin
+        three[i] = three[i] | three[i+span] | two[i] & one[i+span] | one[i] & two[i+span];
+        two[i]   = two[i] | two[i+span] | one[i] & one[i+span];
+        one[i]   = one[i] | one[i+span];
+      end
+    end
+    count_all = {three[0], two[0], one[0]};
+  endfunction
+
+  // First and second set bit, lowest index first, returned as {second, first}
+  function automatic logic [4*FILTERS-1:0] first_two(input logic [2*FILTERS-1:0] request);
+    logic [2*FILTERS-1:0] one;
+    logic [2*FILTERS-1:0] two;
+    logic [2*FILTERS-1:0] one_next;
+    logic [2*FILTERS-1:0] two_next;
+    one = request;
+    two = '0;
+    for (int span = 1; span < 2 * FILTERS; span = span * 2) begin
+      one_next = one;
+      two_next = two;
+      for (int i = span; i < 2 * FILTERS; i++) begin
+        one_next[i] = one[i] | one[i-span];
+        two_next[i] = two[i] | two[i-span] | one[i] & one[i-span];
+      end
+      one = one_next;
+      two = two_next;
+    end
+    // Bit i of one and two now counts request[i:0]
+    first_two = {request & (one << 1) & ~(two << 1), request & ~(one << 1)};
+  endfunction
+
   // Lane queues, thermometer counts (00, 01, 11)
   logic [1:0][1:0]  queue_count;
   logic [1:0][47:0] queue_head;
@@ -39,130 +82,120 @@ module psf_merge #(
   // FIFO choice
   // --------------------------------------------------------------------------
 
-  // Rotation. The turn steps through the FIFOs and sets the rotation point
-  // of the order below. It stays on a FIFO that holds records until the FIFO
-  // is popped. Two FIFOs that stay full would otherwise take both lanes for
-  // as long as their filters pass, so the FIFO at the turn goes first once
-  // it has waited WAIT_LIMIT cycles, at the cost of a hold cycle.
+  // The turn steps through the FIFOs and stays on one that holds records
+  // until it is popped. Full FIFOs are served first, so two FIFOs that stay
+  // full could take both lanes for as long as their filters pass. The FIFO
+  // at the turn therefore goes first of all once it has waited WAIT_LIMIT
+  // cycles, at the cost of a hold cycle. It cannot be empty then, because
+  // it has not been popped since it was found holding records.
   localparam int WAIT_LIMIT = 7;
 
   logic [FILTERS-1:0] from_turn;
   logic [FILTERS-1:0] turn;
-  logic [2:0]         turn_wait;
-  logic               turn_waiting;
+  logic [FILTERS-1:0] urgent_turn;
   logic               urgent;
-  logic [FILTERS-1:0] urgent_fifo;
+  logic [2:0]         turn_wait;
 
-  // The turn is held as a mask of the FIFOs at and after it
-  assign turn = from_turn & ~(from_turn << 1);
+  // Groups in order of service: the urgent FIFO, the other full FIFOs
+  // lowest index first, then the other FIFOs in order from the turn.
+  // Without urgency urgent_turn is zero and full_other is every full FIFO.
+  logic [FILTERS-1:0]        full_other;
+  logic [FILTERS-1:0]        partly_filled;
+  logic [4*FILTERS-1:0]      full_order;
+  logic [1:0][FILTERS-1:0]   full_first;
+  logic [4*FILTERS-1:0]      partly_order;
+  logic [1:0][FILTERS-1:0]   partly_first;
+  logic [2:0]                full_count;
 
-  assign urgent       = turn_wait == 3'(WAIT_LIMIT);
-  assign urgent_fifo  = turn & fifo_not_empty & {FILTERS{urgent}};
-  assign turn_waiting = |(turn & fifo_not_empty & ~fifo_pop);
+  assign full_other    = fifo_full & ~urgent_turn;
+  assign partly_filled = fifo_not_empty & ~fifo_full & ~urgent_turn;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      from_turn <= '1;
-      turn_wait <= '0;
-    end else if (turn_waiting) begin
-      turn_wait <= turn_wait + 3'(!urgent);
+  assign full_count = count_all(full_other);
+
+  // The full FIFOs need no rotation, because any full FIFO left unpopped
+  // raises hold and stops further pushes until every full FIFO is served.
+  assign full_order   = first_two({{FILTERS{1'b0}}, full_other});
+  assign full_first   = {full_order[2*FILTERS +: FILTERS], full_order[0 +: FILTERS]};
+
+  assign partly_order = first_two({partly_filled & ~from_turn, partly_filled & from_turn});
+  assign partly_first = {partly_order[3*FILTERS +: FILTERS] | partly_order[2*FILTERS +: FILTERS],
+                         partly_order[FILTERS +: FILTERS] | partly_order[0 +: FILTERS]};
+
+  // The two leading candidates, which are always two different FIFOs
+  logic [FILTERS-1:0] first_fifo;
+  logic [FILTERS-1:0] second_fifo;
+
+  always_comb begin
+    if (urgent) begin
+      first_fifo  = urgent_turn;
+      second_fifo = full_count[0] ? full_first[0] : partly_first[0];
+    end else if (full_count[0]) begin
+      first_fifo  = full_first[0];
+      second_fifo = full_count[1] ? full_first[1] : partly_first[0];
     end else begin
-      from_turn <= (from_turn << 1) | {FILTERS{turn[FILTERS-1]}};
-      turn_wait <= '0;
-    end
-  end
-
-  // Candidates in order of service: an urgent FIFO that is not full, the
-  // full FIFOs, then the other non-empty FIFOs from the turn. Full FIFOs
-  // need no rotation, because any full FIFO left unpopped raises hold and
-  // stops further pushes until every full FIFO has been served. Each FIFO
-  // appears at most once, so the first two candidates name two different
-  // FIFOs.
-  logic [FILTERS-1:0]   urgent_partly_fifo;
-  logic [FILTERS-1:0]   partly_filled;
-  logic [4*FILTERS-1:0] candidate;
-  logic [4*FILTERS-1:0] first_candidate;
-  logic [4*FILTERS-1:0] second_candidate;
-  logic [FILTERS-1:0]   first_fifo;
-  logic [FILTERS-1:0]   second_fifo;
-
-  assign urgent_partly_fifo = urgent_fifo & ~fifo_full;
-  assign partly_filled      = fifo_not_empty & ~fifo_full & ~urgent_fifo;
-
-  assign candidate = {partly_filled & ~from_turn,
-                      partly_filled & from_turn,
-                      fifo_full,
-                      urgent_partly_fifo};
-
-  // Written as AND and OR terms only, so that synthesis can build the
-  // prefix as a tree. An adder form mapped to a carry chain here.
-  always_comb begin
-    logic seen_one;
-    logic seen_two;
-    seen_one = 1'b0;
-    seen_two = 1'b0;
-    for (int k = 0; k < 4*FILTERS; k++) begin
-      first_candidate[k]  = candidate[k] && !seen_one;
-      second_candidate[k] = candidate[k] && seen_one && !seen_two;
-      seen_two            = seen_two || (seen_one && candidate[k]);
-      seen_one            = seen_one || candidate[k];
-    end
-  end
-
-  always_comb begin
-    first_fifo  = '0;
-    second_fifo = '0;
-    for (int group = 0; group < 4; group++) begin
-      first_fifo  = first_fifo | first_candidate[group*FILTERS +: FILTERS];
-      second_fifo = second_fifo | second_candidate[group*FILTERS +: FILTERS];
+      first_fifo  = partly_first[0];
+      second_fifo = partly_first[1];
     end
   end
 
   // Lane picks. Lane 1 takes the first candidate when lane 0 has no room.
   logic [1:0][FILTERS-1:0] pick;
-  logic [FILTERS-1:0]      lane1_choice;
-
-  assign lane1_choice = room[0] ? second_fifo : first_fifo;
 
   assign pick[0] = room[0] ? first_fifo : '0;
-  assign pick[1] = room[1] ? lane1_choice : '0;
+  assign pick[1] = !room[1] ? '0 : room[0] ? second_fifo : first_fifo;
 
   assign fifo_pop = pick[0] | pick[1];
+
+  // Turn
+  logic turn_waiting;
+
+  assign turn         = from_turn & ~(from_turn << 1);
+  assign turn_waiting = |(turn & fifo_not_empty & ~fifo_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      from_turn   <= '1;
+      urgent_turn <= '0;
+      urgent      <= 1'b0;
+      turn_wait   <= '0;
+    end else if (turn_waiting) begin
+      if (turn_wait == 3'(WAIT_LIMIT - 1)) begin
+        urgent_turn <= turn;
+        urgent      <= 1'b1;
+      end
+      if (turn_wait != 3'(WAIT_LIMIT)) begin
+        turn_wait <= turn_wait + 3'd1;
+      end
+    end else begin
+      from_turn   <= (from_turn << 1) | {FILTERS{turn[FILTERS-1]}};
+      urgent_turn <= '0;
+      urgent      <= 1'b0;
+      turn_wait   <= '0;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Hold
   // --------------------------------------------------------------------------
 
-  // Full FIFOs are served first, after an urgent one, so some full FIFO
-  // stays unpopped exactly when the full FIFOs outnumber the lanes left to
-  // them. Counting keeps the picks off this path, which reaches every
-  // pipeline clock gate.
-  logic [2:0] full_seen;
-  logic       urgent_partly;
-  logic       two_lanes_left;
-  logic       no_lane_left;
+  // A full FIFO stays unpopped exactly when the full FIFOs outnumber the
+  // lanes left to them. The urgent FIFO takes the first lane with room,
+  // whether it is full or not. Counting keeps the picks off this path, which
+  // reaches every pipeline clock gate and every bank, and the selects below
+  // are all registers.
+  logic any_full;
 
-  // At least one, two and three full FIFOs
+  assign any_full = |fifo_full;
+
   always_comb begin
-    logic one;
-    logic two;
-    logic three;
-    one   = 1'b0;
-    two   = 1'b0;
-    three = 1'b0;
-    for (int i = 0; i < FILTERS; i++) begin
-      three = three || (two && fifo_full[i]);
-      two   = two || (one && fifo_full[i]);
-      one   = one || fifo_full[i];
+    if (!(room[0] || room[1])) begin
+      hold = any_full;
+    end else if (room[0] && room[1]) begin
+      hold = urgent ? full_count[1] : full_count[2];
+    end else begin
+      hold = urgent ? full_count[0] : full_count[1];
     end
-    full_seen = {three, two, one};
   end
-
-  assign urgent_partly  = |urgent_partly_fifo;
-  assign two_lanes_left = room[0] && room[1] && !urgent_partly;
-  assign no_lane_left   = !(room[0] || room[1]) || (urgent_partly && !(room[0] && room[1]));
-
-  assign hold = full_seen[2] || (full_seen[1] && !two_lanes_left) || (full_seen[0] && no_lane_left);
 
   // --------------------------------------------------------------------------
   // Lane queues
