@@ -134,6 +134,7 @@ module psf #(
   logic [7:0]      write_word;
   logic [63:0]     write_data;
   logic [32*7-1:0] counts;
+  logic [31:0]     occupied;
   logic [8*64-1:0] bank_rdata;
 
   assign imp_ready = import_ready;
@@ -151,7 +152,8 @@ module psf #(
     .write_bank   (write_bank),
     .write_word   (write_word),
     .write_data   (write_data),
-    .counts       (counts)
+    .counts       (counts),
+    .occupied     (occupied)
   );
 
   // ==========================================================================
@@ -187,6 +189,7 @@ module psf #(
     .home_first         (home_first),
     .home_last          (home_last),
     .counts             (counts),
+    .occupied           (occupied),
     .running            (sequencer_running),
     .stall              (stall),
     .bank_addr0_valid   (bank_addr0_valid),

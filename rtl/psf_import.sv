@@ -15,7 +15,8 @@ module psf_import (
   output logic [2:0]      write_bank,
   output logic [7:0]      write_word,
   output logic [63:0]     write_data,
-  output logic [32*7-1:0] counts
+  output logic [32*7-1:0] counts,
+  output logic [31:0]     occupied
 );
 
   // ==========================================================================
@@ -88,18 +89,26 @@ module psf_import (
     .gclk    (count_clk)
   );
 
+  // A copy of count != 0 is kept as its own flag, because the sequencer's
+  // home cell search would otherwise start with a zero test of every count.
   for (genvar c = 0; c < 32; c++) begin : g_count
     logic [6:0] count;
+    logic       filled;
 
     always_ff @(posedge count_clk) begin
       if (rst || clear_counts) begin
-        count <= '0;
-      end else if (import_valid && import_cell == 5'(c) && raised > count) begin
-        count <= raised;
+        count  <= '0;
+        filled <= 1'b0;
+      end else if (import_valid && import_cell == 5'(c)) begin
+        filled <= 1'b1;
+        if (raised > count) begin
+          count <= raised;
+        end
       end
     end
 
     assign counts[7*c +: 7] = count;
+    assign occupied[c]      = filled;
   end
 
 endmodule

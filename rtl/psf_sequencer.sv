@@ -15,6 +15,7 @@ module psf_sequencer #(
   input  logic [4:0]            home_first,
   input  logic [4:0]            home_last,
   input  logic [32*7-1:0]       counts,
+  input  logic [31:0]           occupied,
   output logic                  running,
   output logic                  stall,
   output logic                  bank_addr0_valid,
@@ -186,7 +187,7 @@ module psf_sequencer #(
 
   always_comb begin
     for (int c = 0; c < 32; c++) begin
-      candidate[c] = (|counts[7*c +: 7]) && (6'(c) >= home_cursor) && (5'(c) <= home_last);
+      candidate[c] = occupied[c] && (6'(c) >= home_cursor) && (5'(c) <= home_last);
     end
   end
 
