@@ -111,30 +111,38 @@ foreach entry $::sram_clock_pins {
 # Long leaves
 # ----------------------------------------------------------------------------
 
-# A leaf whose registers sit in two SRAM channels gets its buffer over the
-# SRAM, and legalization moves it below the SRAM row, 50 um or more from its
-# registers (65 ps of slew at the typical corner). The registers of such a
-# leaf get a buffer of their own in each channel, split at the widest gap
-# between them.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-set leaf_slew_limit 55.0
-set leaf_buffer     BUFx12_ASAP7_75t_L
-set long_leaves     [dict create]
-foreach pin [all_registers -clock_pins] {
-  if {[get_property $pin slew_max] <= $leaf_slew_limit} continue
-  set net [get_nets -of_objects $pin]
-  dict lappend long_leaves [get_full_name $net] $pin
+# The tree builder leaves many leaf buffers at branch points of its H-tree,
+# 20 to 55 um from their registers. Where that wire runs up an SRAM channel or
+# around an SRAM, the routed slew reaches 140 ps. The registers of such a
+# leaf get a buffer of their own at their center, one for each group on
+# either side of the widest gap between them.
+set leaf_reach  [expr {20 * $dbu}]
+set leaf_buffer BUFx12_ASAP7_75t_L
+set leaf_nets   [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  dict set leaf_nets [$net getName] $net
 }
-dict for {net pins} $long_leaves {
-  set loads {}
-  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction==input"] {
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-    lappend loads [list {*}$location $pin]
+
+estimate_parasitics -placement
+set split_leaves 0
+dict for {name net} $leaf_nets {
+  set driver NULL
+  set loads  {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads [list {*}[[$iterm getInst] getLocation] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
   }
-  set loads [lsort -integer -index 0 $loads]
-  set split [llength $loads]
+  if {$driver eq "NULL"} continue
+  lassign [$driver getLocation] driver_x driver_y
+
+  set loads  [lsort -integer -index 0 $loads]
+  set split  [llength $loads]
   set widest 0
   for {set index 1} {$index < [llength $loads]} {incr index} {
     set gap [expr {[lindex $loads $index 0] - [lindex $loads [expr {$index - 1}] 0]}]
@@ -146,23 +154,29 @@ dict for {net pins} $long_leaves {
   if {$widest < 10 * $dbu} {
     set split [llength $loads]
   }
+
   set part 0
   foreach group [list [lrange $loads 0 [expr {$split - 1}]] [lrange $loads $split end]] {
     if {![llength $group]} continue
-    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group] * $dbu)}]
-    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group] * $dbu)}]
-    set name "clock_leaf_[incr part]_[string map {. _ [ _ ] _ \\ {}} $net]"
-    insert_buffer -buffer_cell $leaf_buffer -load_pins [lmap load $group {lindex $load 2}] \
-      -buffer_name $name -net_name $name -location [list $x $y]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach} continue
+    set label "clock_leaf_[incr part]_[string map {. _ [ _ ] _ \\ {}} $name]"
+    insert_buffer -buffer_cell $leaf_buffer -load_pins [lmap load $group {get_pins [lindex $load 2]}] \
+      -buffer_name $label -net_name $label -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
   }
-  puts "Clock tree: leaf $net split into $part buffers"
+  if {$part} {
+    incr split_leaves
+  }
 }
+puts "Clock tree: $split_leaves leaves far from their registers buffered again"
 detailed_placement
 
 # ----------------------------------------------------------------------------
 # Branch balance
 # ----------------------------------------------------------------------------
 
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_balance.tcl]
 detailed_placement
