@@ -102,5 +102,15 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 # Routing
 # ----------------------------------------------------------------------------
 
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_check.tcl
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+export GDS_ALLOW_EMPTY       = fakeram_256x64
