@@ -21,42 +21,74 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place cts route finish picture bench ci-flow clean-flow
+.PHONY: synth floorplan place cts route finish clock-report picture bench ci-flow clean-flow signoff
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+# ORFS follows the dates of its own inputs only. Each stage below also keeps
+# a hash of its hook scripts and of its sections of flow/config.mk beside its
+# first result. When that hash changes, the result is removed, so that the
+# stage runs again with every stage after it. A result without a hash is
+# taken as current.
+RTL_FILES = $(or $(VERILOG_FILES),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' design.json))
+
+config_sections = awk -v want='$(1)' 'last ~ /^\# -+$$/ && /^\# [A-Z]/ { section = substr($$0, 3) } { last = $$0 } index("|" want "|", "|" section "|")' flow/config.mk
+
+define stage_inputs
+	@result=$(1); stamp=$$result.inputs; \
+	 hash=$$( { cat $(2); $(if $(3),$(call config_sections,$(3));) } | sha1sum | cut -c1-40 ); \
+	 if [ -f $$result ] && [ -f $$stamp ] && [ "$$(cat $$stamp)" != "$$hash" ]; then \
+	   echo "$$(basename $$result): inputs changed, the stage runs again"; rm -f $$result; \
+	 fi; \
+	 mkdir -p $$(dirname $$result); echo $$hash > $$stamp
+endef
+
+.PHONY: stage-inputs
+stage-inputs:
+	$(call stage_inputs,$(RESULTS)/1_1_yosys_canonicalize.rtlil,$(RTL_FILES),Design|Libraries and corners|Synthesis)
+	$(call stage_inputs,$(RESULTS)/2_1_floorplan.odb,flow/outline.tcl flow/scan_swap.tcl,Floorplan)
+	$(call stage_inputs,$(RESULTS)/2_2_floorplan_macro.odb,flow/floorplan.tcl flow/pins.tcl flow/regions.tcl,)
+	$(call stage_inputs,$(RESULTS)/2_4_floorplan_pdn.odb,flow/pdn.tcl,)
+	$(call stage_inputs,$(RESULTS)/3_1_place_gp_skip_io.odb,/dev/null,Placement)
+	$(call stage_inputs,$(RESULTS)/3_4_place_resized.odb,flow/scan_stitch.tcl,)
+	$(call stage_inputs,$(RESULTS)/4_1_cts.odb,flow/cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/corner_slack.tcl,Timing repair|Clock tree)
+	$(call stage_inputs,$(RESULTS)/5_1_grt.odb,flow/route_setup.tcl flow/route_check.tcl,Routing)
+	$(call stage_inputs,$(FLOW_WORK)/logs/asap7/psf/$(FLOW_VARIANT)/6_report.log,flow/final_setup.tcl flow/final_report.tcl,Finish)
 
 # ----------------------------------------------------------------------------
 # Flow
 # ----------------------------------------------------------------------------
 
-# ORFS tracks its own inputs only. A stage whose own script changed is removed
-# here, so that it runs again with every stage after it.
-$(RESULTS)/2_1_floorplan.odb: flow/outline.tcl flow/scan_swap.tcl
-	rm -f $@
-$(RESULTS)/2_2_floorplan_macro.odb: flow/floorplan.tcl flow/pins.tcl flow/regions.tcl
-	rm -f $@
-$(RESULTS)/2_4_floorplan_pdn.odb: flow/pdn.tcl
-	rm -f $@
-$(RESULTS)/4_1_cts.odb: flow/post_cts.tcl
-	rm -f $@
-
-FLOORPLAN_STAGES := $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb $(RESULTS)/2_4_floorplan_pdn.odb
-
-synth:
+synth: stage-inputs
 	$(ORFS) synth
 
-floorplan: $(FLOORPLAN_STAGES)
+floorplan: stage-inputs
 	$(ORFS) floorplan
 
-place: $(FLOORPLAN_STAGES)
+place: stage-inputs
 	$(ORFS) place
 
-cts: $(FLOORPLAN_STAGES) $(RESULTS)/4_1_cts.odb
+cts: stage-inputs
 	$(ORFS) cts
 
-route: $(FLOORPLAN_STAGES) $(RESULTS)/4_1_cts.odb
+route: stage-inputs
 	$(ORFS) route
 
-finish: $(FLOORPLAN_STAGES) $(RESULTS)/4_1_cts.odb
+finish: stage-inputs
 	$(ORFS) finish
+
+# Insertion delay, skew and slew of the tree at each corner, by default on
+# the final database and its parasitics
+clock-report: CLOCK_ODB ?= $(RESULTS)/6_final.odb
+clock-report: CLOCK_PARASITICS ?= $(if $(filter 6_final.odb,$(notdir $(CLOCK_ODB))),$(RESULTS)/6_final.spef,placement)
+clock-report:
+	for corner in slow typical fast; do \
+	  PSF_CLOCK_ODB=$(abspath $(CLOCK_ODB)) PSF_CLOCK_CORNER=$$corner PSF_CLOCK_PARASITICS=$(CLOCK_PARASITICS) \
+	  PSF_CLOCK_REPORT=$(FLOW_WORK)/reports/asap7/psf/$(FLOW_VARIANT)/clock_$(basename $(notdir $(CLOCK_ODB)))_$$corner.rpt \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner; \
+	done
 
 # Placement picture of a database, by default the detailed placement
 picture: PICTURE_ODB ?= $(RESULTS)/3_5_place_dp.odb
@@ -72,7 +104,7 @@ clean-flow:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci-flow: $(FLOORPLAN_STAGES)
+ci-flow: stage-inputs
 	$(ORFS) 3_3_place_gp
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks PSF_CHECKED_ODB=3_3_place_gp.odb
 
@@ -82,6 +114,24 @@ ci-flow: $(FLOORPLAN_STAGES)
 
 bench:
 	signoff run signoff/psf.toml --only design,bench --out build/signoff-bench
+
+# The release: every stage to GDS in one variant, then sign-off and the
+# block's own checks on its routed database. Every check runs, and the target
+# fails when any of them fails.
+SIGNOFF_CHECKS := check-latency-rtl check-latency-netlist check-stage-balance-signoff check-slvt \
+                  check-floorplan check-scan-shift check-reset-sim-netlist
+
+signoff: stage-inputs
+	$(ORFS) finish
+	mkdir -p build
+	failed=""; \
+	signoff run signoff/psf.toml -D variant=$(FLOW_VARIANT) 2>&1 | tee build/signoff-$(FLOW_VARIANT).log || failed="signoff"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_RESULTS=$(RESULTS) ODB=$(RESULTS)/6_final.odb CHAINS=required \
+	    || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: sign-off and all own checks ran without a failure"
 
 # ----------------------------------------------------------------------------
 # Own checks
