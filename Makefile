@@ -125,7 +125,7 @@ signoff: stage-inputs
 	$(ORFS) finish
 	mkdir -p build
 	failed=""; \
-	signoff run signoff/psf.toml -D variant=$(FLOW_VARIANT) 2>&1 | tee build/signoff-$(FLOW_VARIANT).log || failed="signoff"; \
+	signoff run signoff/psf.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) 2>&1 | tee build/signoff-$(FLOW_VARIANT).log || failed="signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_RESULTS=$(RESULTS) ODB=$(RESULTS)/6_final.odb CHAINS=required \
 	    || failed="$$failed $$check"; \
