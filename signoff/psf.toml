@@ -2,7 +2,7 @@
 # psf.toml  Sign-off configuration of the psf block
 # -----------------------------------------------------------------------------
 
-include = "signoff/psf.limits.toml"
+include = ["signoff/psf.limits.toml", "signoff/psf.faults.toml"]
 design  = "design.json"
 patience = 4
 
