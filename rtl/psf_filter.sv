@@ -94,11 +94,16 @@ module psf_filter (
   // Pairs inside the home cell are issued once, from the lower slot
   assign issue = nb_valid && home_valid && (!nb_home_cell || nb_slot[5:0] > home_slot[5:0]);
 
-  // Both subtractions run in parallel, so the magnitude costs one mux
+  // Both subtractions run in parallel, so the magnitude costs one mux. The
+  // low half of the mux is steered by the sign of one difference and the
+  // high half by the sign of the other, which halves the load on each sign.
+  // Equal coordinates give zero both ways, so either sign may choose.
   for (genvar axis = 0; axis < 3; axis++) begin : g_difference
-    assign forward[axis]   = {nb_offset[axis], nb_coord[axis]} - {2'b00, home_coord[axis]};
-    assign backward[axis]  = {2'b00, home_coord[axis]} - {nb_offset[axis], nb_coord[axis]};
-    assign magnitude[axis] = forward[axis][17] ? backward[axis][16:0] : forward[axis][16:0];
+    assign forward[axis]  = {nb_offset[axis], nb_coord[axis]} - {2'b00, home_coord[axis]};
+    assign backward[axis] = {2'b00, home_coord[axis]} - {nb_offset[axis], nb_coord[axis]};
+
+    assign magnitude[axis][8:0]  = forward[axis][17] ? backward[axis][8:0] : forward[axis][8:0];
+    assign magnitude[axis][16:9] = backward[axis][17] ? forward[axis][16:9] : backward[axis][16:9];
   end
 
   logic                           stage1_clk;

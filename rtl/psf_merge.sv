@@ -105,12 +105,12 @@ module psf_merge #(
   logic [1:0][FILTERS-1:0]   full_first;
   logic [4*FILTERS-1:0]      partly_order;
   logic [1:0][FILTERS-1:0]   partly_first;
-  logic [2:0]                full_count;
+  logic [2:0]                full_other_count;
 
   assign full_other    = fifo_full & ~urgent_turn;
   assign partly_filled = fifo_not_empty & ~fifo_full & ~urgent_turn;
 
-  assign full_count = count_all(full_other);
+  assign full_other_count = count_all(full_other);
 
   // The full FIFOs need no rotation, because any full FIFO left unpopped
   // raises hold and stops further pushes until every full FIFO is served.
@@ -128,10 +128,10 @@ module psf_merge #(
   always_comb begin
     if (urgent) begin
       first_fifo  = urgent_turn;
-      second_fifo = full_count[0] ? full_first[0] : partly_first[0];
-    end else if (full_count[0]) begin
+      second_fifo = full_other_count[0] ? full_first[0] : partly_first[0];
+    end else if (full_other_count[0]) begin
       first_fifo  = full_first[0];
-      second_fifo = full_count[1] ? full_first[1] : partly_first[0];
+      second_fifo = full_other_count[1] ? full_first[1] : partly_first[0];
     end else begin
       first_fifo  = partly_first[0];
       second_fifo = partly_first[1];
@@ -179,21 +179,22 @@ module psf_merge #(
   // --------------------------------------------------------------------------
 
   // A full FIFO stays unpopped exactly when the full FIFOs outnumber the
-  // lanes left to them. The urgent FIFO takes the first lane with room,
-  // whether it is full or not. Counting keeps the picks off this path, which
-  // reaches every pipeline clock gate and every bank, and the selects below
-  // are all registers.
-  logic any_full;
+  // lanes left to them. The urgent FIFO goes first, so when it is not full
+  // it takes one lane from them. Counting keeps the picks off this path,
+  // which reaches every pipeline clock gate and every bank.
+  logic [2:0] all_full_count;
+  logic       urgent_partly;
 
-  assign any_full = |fifo_full;
+  assign all_full_count = count_all(fifo_full);
+  assign urgent_partly  = urgent && !(|(urgent_turn & fifo_full));
 
   always_comb begin
     if (!(room[0] || room[1])) begin
-      hold = any_full;
+      hold = all_full_count[0];
     end else if (room[0] && room[1]) begin
-      hold = urgent ? full_count[1] : full_count[2];
+      hold = urgent_partly ? all_full_count[1] : all_full_count[2];
     end else begin
-      hold = urgent ? full_count[0] : full_count[1];
+      hold = urgent_partly ? all_full_count[0] : all_full_count[1];
     end
   end
 
