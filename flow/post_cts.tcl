@@ -113,12 +113,12 @@ foreach entry $::sram_clock_pins {
 
 # The tree builder leaves many leaf buffers at branch points of its H-tree,
 # 20 to 55 um from their registers. Where that wire runs up an SRAM channel or
-# around an SRAM, the routed slew reaches 140 ps. The registers of such a
-# leaf get a buffer of their own at their center, one for each group on
-# either side of the widest gap between them.
-set leaf_reach  [expr {20 * $dbu}]
-set leaf_buffer BUFx12_ASAP7_75t_L
-set leaf_nets   [dict create]
+# around an SRAM, the routed slew reaches 140 ps. Such a leaf buffer moves to
+# the center of its registers. Where they lie on both sides of an SRAM, split
+# at the widest gap between them, the far side gets a copy of the buffer on
+# the same parent net. Both keep the depth of the tree.
+set leaf_reach [expr {20 * $dbu}]
+set leaf_nets  [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
@@ -126,8 +126,8 @@ foreach inst [$block getInsts] {
   dict set leaf_nets [$net getName] $net
 }
 
-estimate_parasitics -placement
-set split_leaves 0
+set moved  0
+set copies 0
 dict for {name net} $leaf_nets {
   set driver NULL
   set loads  {}
@@ -135,10 +135,10 @@ dict for {name net} $leaf_nets {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     } else {
-      lappend loads [list {*}[[$iterm getInst] getLocation] "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      lappend loads [list {*}[[$iterm getInst] getLocation] $iterm]
     }
   }
-  if {$driver eq "NULL"} continue
+  if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} continue
   lassign [$driver getLocation] driver_x driver_y
 
   set loads  [lsort -integer -index 0 $loads]
@@ -158,18 +158,32 @@ dict for {name net} $leaf_nets {
   set part 0
   foreach group [list [lrange $loads 0 [expr {$split - 1}]] [lrange $loads $split end]] {
     if {![llength $group]} continue
+    incr part
     set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-    if {abs($x - $driver_x) + abs($y - $driver_y) <= $leaf_reach} continue
-    set label "clock_leaf_[incr part]_[string map {. _ [ _ ] _ \\ {}} $name]"
-    insert_buffer -buffer_cell $leaf_buffer -load_pins [lmap load $group {get_pins [lindex $load 2]}] \
-      -buffer_name $label -net_name $label -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  }
-  if {$part} {
-    incr split_leaves
+    if {$part == 1} {
+      if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach} {
+        $driver setLocation $x $y
+        incr moved
+      }
+      continue
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_copy"]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect [[$driver findITerm A] getNet]
+    set copy_net [odb::dbNet_create $block "[$net getName]_copy"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach load $group {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr copies
   }
 }
-puts "Clock tree: $split_leaves leaves far from their registers buffered again"
+puts "Clock tree: $moved leaf buffers moved to their registers, $copies copied across an SRAM"
 detailed_placement
 
 # ----------------------------------------------------------------------------
