@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place cts route finish clock-report picture bench ci-flow clean-flow signoff
+.PHONY: synth floorplan place cts route finish clock-report picture congestion bench ci-flow clean-flow signoff
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -95,6 +95,12 @@ picture: PICTURE_ODB ?= $(RESULTS)/3_5_place_dp.odb
 picture:
 	PSF_PICTURE_ODB=$(PICTURE_ODB) PSF_PICTURE_PNG=$(FLOW_WORK)/$(basename $(notdir $(PICTURE_ODB))).png \
 	  openroad -python -exit -no_init -no_splash flow/picture.py
+
+# Global route usage of a database that holds its guides
+congestion: CONGESTION_ODB ?= $(RESULTS)/5_1_grt.odb
+congestion:
+	PSF_PICTURE_ODB=$(CONGESTION_ODB) PSF_PICTURE_PNG=$(FLOW_WORK)/congestion_$(FLOW_VARIANT).png \
+	  openroad -python -exit -no_init -no_splash flow/congestion.py
 
 clean-flow:
 	rm -rf $(FLOW_WORK)/results/asap7/psf/$(FLOW_VARIANT) $(FLOW_WORK)/logs/asap7/psf/$(FLOW_VARIANT) \
