@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -27,10 +28,10 @@ HEADER_FIELDS = (
     "stalls_max",
     "flags",
     "cycles",
+    "stalls",
 )
 
 FLAG_CHECK_CYCLES = 1
-FLAG_STALLS_POSSIBLE = 2
 
 # Cell list of a batch, in list order (position 0 is the home cell)
 CELL_LIST = (
@@ -193,8 +194,9 @@ def pair_records(case):
 # Schedule
 # ----------------------------------------------------------------------------
 
-# The sequencing text leaves five orderings open. Every combination is run,
-# and a case reports the smallest and largest result.
+# The primary reading is the order that the sequencing section fixes. The
+# other combinations of the five orderings are run too, and a case reports
+# their smallest and largest result to show how far each ordering moves it.
 # The home cell is read on one issue in HOME_SPACING while another cell is
 # open beside it.
 HOME_SPACING = 8
@@ -338,8 +340,7 @@ def schedule_range(case):
     cycles_max = max(result[0] + result[2] for result in results.values())
     stalls_min = min(result[1] for result in results.values())
     stalls_max = max(result[1] for result in results.values())
-    primary = results[PRIMARY_READING][0]
-    return primary, cycles_min, cycles_max, stalls_min, stalls_max, results
+    return cycles_min, cycles_max, stalls_min, stalls_max, results
 
 
 # ----------------------------------------------------------------------------
@@ -366,7 +367,7 @@ def near_face(rng, axis, high):
 def case_workload():
     rng = random.Random(101)
     case = Case("workload", "Full home cell, 13 full neighbors", DEFAULT_REGION,
-                WORKLOAD_HOME, WORKLOAD_HOME, ONE_CELL_SQUARED)
+                WORKLOAD_HOME, WORKLOAD_HOME, ONE_CELL_SQUARED, FLAG_CHECK_CYCLES)
     for cell in neighbor_cells(case.region, WORKLOAD_HOME):
         case.add_cell(rng, cell, 64)
     rng.shuffle(case.beats)
@@ -503,6 +504,154 @@ def case_twice():
     return [case]
 
 
+# Both streams meet on one bank for most of each batch. The counts are
+# picked so that a change to the take rule or to the home cell spacing
+# changes the number of stalls.
+def case_meet():
+    rng = random.Random(113)
+    cells = neighbor_cells(DEFAULT_REGION, WORKLOAD_HOME)
+    corner = Case("meet_corner", "Corner cells on one bank beside the home cell", DEFAULT_REGION,
+                  WORKLOAD_HOME, WORKLOAD_HOME, ONE_CELL_SQUARED, FLAG_CHECK_CYCLES)
+    corner.add_cell(rng, cells[0], 21)
+    for position, count in ((1, 20), (2, 27), (4, 33), (9, 14)):
+        corner.add_cell(rng, cells[position], count)
+    rng.shuffle(corner.beats)
+    mixed = Case("meet_mixed", "Uneven cells of three shared banks", DEFAULT_REGION,
+                 WORKLOAD_HOME, WORKLOAD_HOME, ONE_CELL_SQUARED, FLAG_CHECK_CYCLES)
+    mixed.add_cell(rng, cells[0], 21)
+    for position, count in ((3, 19), (5, 25), (6, 31), (8, 12), (13, 40)):
+        mixed.add_cell(rng, cells[position], count)
+    rng.shuffle(mixed.beats)
+    return [corner, mixed]
+
+
+# ----------------------------------------------------------------------------
+# Pairs at the cutoff
+# ----------------------------------------------------------------------------
+
+def is_prime(value):
+    if value < 2:
+        return False
+    for prime in (2, 3, 5, 7, 11, 13, 17):
+        if value % prime == 0:
+            return value == prime
+    odd, shift = value - 1, 0
+    while odd % 2 == 0:
+        odd //= 2
+        shift += 1
+    for base in (2, 3, 5, 7, 11, 13, 17):
+        power = pow(base, odd, value)
+        if power in (1, value - 1):
+            continue
+        for _ in range(shift - 1):
+            power = power * power % value
+            if power == value - 1:
+                break
+        else:
+            return False
+    return True
+
+
+def prime_as_two_squares(prime, rng):
+    """a, b with a*a + b*b == prime, for a prime of the form 4k + 1."""
+    while True:
+        root = pow(rng.randrange(2, prime - 1), (prime - 1) // 4, prime)
+        if root * root % prime == prime - 1:
+            break
+    high, low = prime, root
+    limit = math.isqrt(prime)
+    while low > limit:
+        high, low = low, high % low
+    return low, math.isqrt(prime - low * low)
+
+
+# Every way of writing 4t as three squares uses even magnitudes, and a
+# total of the form 8k + 7 has none.
+def exact_squares(rng, total):
+    """Three magnitudes whose squares sum to total, or None."""
+    scale = 1
+    while total > 0 and total % 4 == 0:
+        total //= 4
+        scale *= 2
+    if total % 8 == 7:
+        return None
+    for _ in range(2000):
+        first = rng.randrange(math.isqrt(total) + 1)
+        rest = total - first * first
+        root = math.isqrt(rest)
+        if root * root == rest:
+            return first * scale, root * scale, 0
+        if rest % 4 == 1 and is_prime(rest):
+            second, third = prime_as_two_squares(rest, rng)
+            return first * scale, second * scale, third * scale
+        if rest % 8 == 2 and is_prime(rest // 2):
+            second, third = prime_as_two_squares(rest // 2, rng)
+            return first * scale, (second + third) * scale, abs(second - third) * scale
+    return None
+
+
+def near_squares(rng, total):
+    """Three magnitudes whose squares sum to at most total, within 2**17 of it."""
+    first = rng.randrange(math.isqrt(total) + 1)
+    second = rng.randrange(math.isqrt(total - first * first) + 1)
+    third = math.isqrt(total - first * first - second * second)
+    return first, second, third
+
+
+def place_neighbor(rng, home, magnitudes, positions):
+    """List position and coordinates of a neighbor atom at these magnitudes from home."""
+    for _ in range(64):
+        order = list(magnitudes)
+        rng.shuffle(order)
+        delta = [value if rng.randrange(2) else -value for value in order]
+        offset = tuple((home[axis] + delta[axis]) >> 16 for axis in range(3))
+        if offset in CELL_LIST and CELL_LIST.index(offset) in positions:
+            coords = tuple(home[axis] + delta[axis] - CELL_EDGE * offset[axis] for axis in range(3))
+            return CELL_LIST.index(offset), coords
+    return None
+
+
+# Four home atoms share one position, so every neighbor atom meets each home
+# register on either stream at the same r2. Neighbors sit exactly at the
+# cutoff (unless it has the form 8k + 7), one below and one above it, and
+# spread over the 2**17 units around it, where the high half of the compare
+# decides.
+def cutoff_edge_case(name, title, seed, cutoff):
+    rng = random.Random(seed)
+    case = Case(name, title, DEFAULT_REGION, WORKLOAD_HOME, WORKLOAD_HOME, cutoff, FLAG_CHECK_CYCLES)
+    cells = neighbor_cells(DEFAULT_REGION, WORKLOAD_HOME)
+    home = tuple(rng.randrange(0xA000, 0xF000) for _ in range(3))
+    for atom in range(HOME_ATOMS):
+        case.beats.append(beat_word(cells[0], atom, home, rng.randrange(1 << 16)))
+
+    targets = [("exact", cutoff)] * 16 + [("exact", cutoff - 1)] * 8 + [("exact", cutoff + 1)] * 8
+    targets += [("near", cutoff + rng.randrange(-(1 << 17), 1 << 17)) for _ in range(64)]
+    counts = [0] * len(CELL_LIST)
+    for kind, total in targets:
+        open_positions = [position for position in range(1, len(CELL_LIST)) if counts[position] < 16]
+        for _ in range(20):
+            magnitudes = exact_squares(rng, total) if kind == "exact" else near_squares(rng, total)
+            placed = place_neighbor(rng, home, magnitudes, open_positions) if magnitudes else None
+            if placed:
+                break
+        else:
+            continue
+        position, coords = placed
+        case.beats.append(beat_word(cells[position], counts[position], coords, rng.randrange(1 << 16)))
+        counts[position] += 1
+    rng.shuffle(case.beats)
+    return case
+
+
+def case_cutoff_edge():
+    return [
+        cutoff_edge_case("edge_full", "Pairs around a cutoff of 1.0", 114, ONE_CELL_SQUARED),
+        cutoff_edge_case("edge_zero", "Pairs around a cutoff with low half 0", 115, 0xB5C3_0000),
+        cutoff_edge_case("edge_ones", "Pairs around a cutoff with low half all ones", 116, 0x4E21_FFFF),
+        cutoff_edge_case("edge_mixed", "Pairs around a cutoff of mixed bits", 117, 0x6A3D_9E53),
+    ]
+
+
 def case_shapes():
     cases = []
     for number, shape in enumerate(REGION_SHAPES):
@@ -540,6 +689,8 @@ CASE_BUILDERS = (
     case_twice,
     case_shapes,
     case_other_region,
+    case_meet,
+    case_cutoff_edge,
 )
 
 
@@ -556,10 +707,8 @@ def all_cases():
 
 def summarize(case):
     records = pair_records(case)
-    primary, cycles_min, cycles_max, stalls_min, stalls_max, results = schedule_range(case)
-    flags = case.flags
-    if results[PRIMARY_READING][3]:
-        flags |= FLAG_STALLS_POSSIBLE
+    cycles_min, cycles_max, stalls_min, stalls_max, results = schedule_range(case)
+    cycles, stalls = results[PRIMARY_READING][:2]
     header = {
         "magic": MAGIC,
         "region": case.region.register,
@@ -572,8 +721,9 @@ def summarize(case):
         "cycles_max": cycles_max,
         "stalls_min": stalls_min,
         "stalls_max": stalls_max,
-        "flags": flags,
-        "cycles": primary,
+        "flags": case.flags,
+        "cycles": cycles,
+        "stalls": stalls,
     }
     return header, records, results
 
@@ -609,9 +759,10 @@ def command_generate(arguments):
     os.makedirs(arguments.out, exist_ok=True)
     for case in all_cases():
         header = write_case(arguments.out, case)
-        print("%-14s beats %4d  records %5d  cycles %5d (%d to %d)  stalls %d to %d" % (
+        print("%-14s beats %4d  records %5d  cycles %5d (%d to %d)  stalls %4d (%d to %d)" % (
             case.name, header["beats"], header["records"], header["cycles"],
-            header["cycles_min"], header["cycles_max"], header["stalls_min"], header["stalls_max"]))
+            header["cycles_min"], header["cycles_max"],
+            header["stalls"], header["stalls_min"], header["stalls_max"]))
     return 0
 
 
@@ -682,6 +833,12 @@ def command_check(arguments):
     # The home cell and one other on one stream: every issue is used
     entries = [(0, 0, 4), (13, 4, 12)]
     expect("home interleave", run_batch(entries, (False, True, False, False, False)), (16, 0))
+
+    # Neighbors placed exactly at a cutoff
+    for total in (ONE_CELL_SQUARED + 1, 0xB5C3_0000, 0x6A3D_9E53):
+        magnitudes = exact_squares(random.Random(total), total)
+        expect("three squares of %09x" % total, sum(value * value for value in magnitudes), total)
+    expect("no three squares of 8k + 7", exact_squares(random.Random(1), 0x4E21_FFFF), None)
 
     return 1 if failures else 0
 

@@ -46,9 +46,8 @@ module psf_tb;
   localparam int OVERHEAD_MIN = -8;
   localparam int OVERHEAD_MAX = 40;
 
-  localparam logic [31:0] CASE_MAGIC           = 32'h5053_4643;
-  localparam logic [31:0] FLAG_CHECK_CYCLES    = 32'h1;
-  localparam logic [31:0] FLAG_STALLS_POSSIBLE = 32'h2;
+  localparam logic [31:0] CASE_MAGIC        = 32'h5053_4643;
+  localparam logic [31:0] FLAG_CHECK_CYCLES = 32'h1;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -220,12 +219,9 @@ module psf_tb;
   logic [31:0] case_cutoff_hi;
   int          case_beats;
   int          case_records;
-  int          case_cycles_min;
-  int          case_cycles_max;
-  int          case_stalls_min;
-  int          case_stalls_max;
   logic [31:0] case_flags;
   int          case_cycles;
+  int          case_stalls;
 
   task automatic load_case(input string name);
     for (int i = 0; i < 16384; i++)
@@ -240,12 +236,9 @@ module psf_tb;
     case_cutoff_hi  = case_words[4][31:0];
     case_beats      = int'(case_words[5][31:0]);
     case_records    = int'(case_words[6][31:0]);
-    case_cycles_min = int'(case_words[7][31:0]);
-    case_cycles_max = int'(case_words[8][31:0]);
-    case_stalls_min = int'(case_words[9][31:0]);
-    case_stalls_max = int'(case_words[10][31:0]);
     case_flags      = case_words[11][31:0];
     case_cycles     = int'(case_words[12][31:0]);
+    case_stalls     = int'(case_words[13][31:0]);
     if (16 + case_beats + case_records > 16384)
       fatal($sformatf("case %s does not fit the bench memory", name));
   endtask
@@ -266,10 +259,8 @@ module psf_tb;
   byte         expected [bit [47:0]];
   int          armed_records;
   logic [31:0] armed_flags;
-  int          armed_cycles_min;
-  int          armed_cycles_max;
-  int          armed_stalls_min;
-  int          armed_stalls_max;
+  int          armed_cycles;
+  int          armed_stalls;
   int          taken;
   int          ready_mode  [2];
   int          burst_left  [2];
@@ -281,23 +272,19 @@ module psf_tb;
     expected.delete();
     for (int i = 0; i < case_records; i++)
       expected[case_record(i)] = 1;
-    armed_records    = case_records;
-    armed_flags      = case_flags;
-    armed_cycles_min = case_cycles_min;
-    armed_cycles_max = case_cycles_max;
-    armed_stalls_min = case_stalls_min;
-    armed_stalls_max = case_stalls_max;
+    armed_records = case_records;
+    armed_flags   = case_flags;
+    armed_cycles  = case_cycles;
+    armed_stalls  = case_stalls;
     taken = 0;
   endtask
 
   task automatic arm_nothing();
     expected.delete();
-    armed_records    = 0;
-    armed_flags      = '0;
-    armed_cycles_min = 0;
-    armed_cycles_max = 0;
-    armed_stalls_min = 0;
-    armed_stalls_max = 0;
+    armed_records = 0;
+    armed_flags   = '0;
+    armed_cycles  = 0;
+    armed_stalls  = 0;
     taken = 0;
   endtask
 
@@ -682,18 +669,15 @@ module psf_tb;
                     label, taken, wanted, atoms, missing, extra));
   endtask
 
+  // The schedule is fixed, so the stall count of a run is exact
   task automatic check_counters(input string label);
     logic [31:0] pairs;
     csr_read(PAIR_COUNT, pairs);
-    check(pairs == 32'(taken), $sformatf("%s: PAIR_COUNT %0d, records taken %0d", label, pairs, taken));
+    check(pairs == 32'(taken) && pairs == 32'(armed_records),
+          $sformatf("%s: PAIR_COUNT %0d, records taken %0d, model %0d", label, pairs, taken, armed_records));
     csr_read(STALL_CYCLES, run_stalls);
     csr_read(HOLD_CYCLES, run_holds);
-    if ((armed_flags & FLAG_STALLS_POSSIBLE) == 0)
-      check(run_stalls == 0, $sformatf("%s: STALL_CYCLES %0d, no two cells of a batch share a bank", label, run_stalls));
-    else if (armed_stalls_min > 0)
-      check(run_stalls > 0, $sformatf("%s: STALL_CYCLES %0d, model %0d to %0d", label, run_stalls, armed_stalls_min, armed_stalls_max));
-    else
-      $display("info  %s: STALL_CYCLES %0d, model %0d to %0d", label, run_stalls, armed_stalls_min, armed_stalls_max);
+    check(run_stalls == 32'(armed_stalls), $sformatf("%s: STALL_CYCLES %0d, model %0d", label, run_stalls, armed_stalls));
   endtask
 
   task automatic check_cycles(input string label);
@@ -701,11 +685,11 @@ module psf_tb;
     longint low_limit;
     longint high_limit;
     holds = longint'(run_holds);
-    low_limit = longint'(armed_cycles_min) + holds + longint'(OVERHEAD_MIN);
-    high_limit = longint'(armed_cycles_max) + holds + longint'(OVERHEAD_MAX);
+    low_limit = longint'(armed_cycles) + holds + longint'(OVERHEAD_MIN);
+    high_limit = longint'(armed_cycles) + holds + longint'(OVERHEAD_MAX);
     check(run_upper >= low_limit && run_lower <= high_limit,
-          $sformatf("%s: run took %0d to %0d cycles, model %0d to %0d plus %0d held, limits %0d to %0d",
-                    label, run_lower, run_upper, armed_cycles_min, armed_cycles_max, run_holds, low_limit, high_limit));
+          $sformatf("%s: run took %0d to %0d cycles, model %0d plus %0d held, limits %0d to %0d",
+                    label, run_lower, run_upper, armed_cycles, run_holds, low_limit, high_limit));
   endtask
 
   task automatic finish_case(input string label);

@@ -39,8 +39,8 @@ task automatic test_workload();
   configure_case("workload");
   import_case(0);
   run_case("workload");
-  $display("info  workload: run ended %0d to %0d cycles after START, model %0d (%0d to %0d), %0d held, %0d stalled",
-           run_lower, run_upper, case_cycles, case_cycles_min, case_cycles_max, run_holds, run_stalls);
+  $display("info  workload: run ended %0d to %0d cycles after START, model %0d, %0d held, %0d stalled",
+           run_lower, run_upper, case_cycles, run_holds, run_stalls);
 
   // The figure is the upper bound of the run time (see wait_idle). It
   // exceeds the true START-to-idle time by less than one STATUS read.
@@ -61,6 +61,16 @@ task automatic test_partial();
   configure_case("conflict");
   import_case(0);
   run_case("corner cells on both streams");
+
+  // Streams meeting on one bank, where the take rule and the home cell
+  // spacing decide the stall count
+  configure_case("meet_corner");
+  import_case(0);
+  run_case("corner cells on one bank beside the home cell");
+
+  configure_case("meet_mixed");
+  import_case(0);
+  run_case("uneven cells of three shared banks");
 endtask
 
 // ============================================================================
@@ -423,6 +433,8 @@ endtask
 // ============================================================================
 
 task automatic test_config();
+  string edge_names [4] = '{"edge_full", "edge_zero", "edge_ones", "edge_mixed"};
+
   // Reset values and unlisted addresses
   expect_register(CONTROL, 32'h0, "reset value");
   expect_register(STATUS, 32'h0, "reset value");
@@ -501,6 +513,13 @@ task automatic test_config();
   run_case("cutoff 1.25 dropped, 1.0 kept");
   check((run_status & WERR) != 0, "cutoff 1.25 sets WERR");
   clear_werr();
+
+  // Pairs exactly at, one below and one above each cutoff
+  foreach (edge_names[i]) begin
+    configure_case(edge_names[i]);
+    import_case(0);
+    run_case($sformatf("%s, cutoff %0h_%08h", edge_names[i], case_cutoff_hi, case_cutoff_lo));
+  end
 
   // FIRST above LAST walks nothing
   csr_write(HOME_RANGE, 32'h0000_0506);
