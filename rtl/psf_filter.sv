@@ -134,7 +134,7 @@ module psf_filter (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 2  Squares in carry-save form
+  // Stage 2  Squares and the first level of their sum
   // --------------------------------------------------------------------------
 
   logic [2:0][SQUARE_BITS-1:0] square_sum;
@@ -179,12 +179,20 @@ module psf_filter (
     assign square_carry[axis] = level4[1][SQUARE_BITS-1:0];
   end
 
-  logic                        stage2_clk;
-  logic                        stage2_valid;
-  logic [2:0][SQUARE_BITS-1:0] stage2_square_sum;
-  logic [2:0][SQUARE_BITS-1:1] stage2_square_carry;
-  logic [10:0]                 stage2_home_slot;
-  logic [10:0]                 stage2_nb_slot;
+  // The first level of the sum of squares is taken into this stage, which
+  // stores four rows in place of six.
+  logic [1:0][R2_BITS-1:0] sum_level1_a;
+  logic [1:0][R2_BITS-1:0] sum_level1_b;
+
+  assign sum_level1_a = carry_save(R2_BITS'(square_sum[0]), R2_BITS'(square_carry[0]), R2_BITS'(square_sum[1]));
+  assign sum_level1_b = carry_save(R2_BITS'(square_carry[1]), R2_BITS'(square_sum[2]), R2_BITS'(square_carry[2]));
+
+  logic                    stage2_clk;
+  logic                    stage2_valid;
+  logic [1:0][R2_BITS-1:0] stage2_partial_sum;
+  logic [1:0][R2_BITS-1:1] stage2_partial_carry;
+  logic [10:0]             stage2_home_slot;
+  logic [10:0]             stage2_nb_slot;
 
   psf_clock_gate u_stage2_gate (
     .clk     (clk),
@@ -195,12 +203,12 @@ module psf_filter (
 
   // Bit 0 of a carry row is always zero and is not stored
   always_ff @(posedge stage2_clk) begin
-    stage2_square_sum      <= square_sum;
-    stage2_square_carry[0] <= square_carry[0][SQUARE_BITS-1:1];
-    stage2_square_carry[1] <= square_carry[1][SQUARE_BITS-1:1];
-    stage2_square_carry[2] <= square_carry[2][SQUARE_BITS-1:1];
-    stage2_home_slot       <= stage1_home_slot;
-    stage2_nb_slot         <= stage1_nb_slot;
+    stage2_partial_sum[0]   <= sum_level1_a[0];
+    stage2_partial_sum[1]   <= sum_level1_b[0];
+    stage2_partial_carry[0] <= sum_level1_a[1][R2_BITS-1:1];
+    stage2_partial_carry[1] <= sum_level1_b[1][R2_BITS-1:1];
+    stage2_home_slot        <= stage1_home_slot;
+    stage2_nb_slot          <= stage1_nb_slot;
   end
 
   always_ff @(posedge clk) begin
@@ -215,21 +223,13 @@ module psf_filter (
   // Stage 3  Sum of squares and low half of r2
   // --------------------------------------------------------------------------
 
-  logic [1:0][R2_BITS-1:0] sum_level1_a;
-  logic [1:0][R2_BITS-1:0] sum_level1_b;
   logic [1:0][R2_BITS-1:0] sum_level2;
   logic [1:0][R2_BITS-1:0] sum_level3;
   logic [LOW_BITS:0]       low_sum;
 
-  // Six rows to two
-  assign sum_level1_a = carry_save(R2_BITS'(stage2_square_sum[0]),
-                                   R2_BITS'({stage2_square_carry[0], 1'b0}),
-                                   R2_BITS'(stage2_square_sum[1]));
-  assign sum_level1_b = carry_save(R2_BITS'({stage2_square_carry[1], 1'b0}),
-                                   R2_BITS'(stage2_square_sum[2]),
-                                   R2_BITS'({stage2_square_carry[2], 1'b0}));
-  assign sum_level2   = carry_save(sum_level1_a[0], sum_level1_a[1], sum_level1_b[0]);
-  assign sum_level3   = carry_save(sum_level2[0], sum_level2[1], sum_level1_b[1]);
+  // Four rows to two
+  assign sum_level2 = carry_save(stage2_partial_sum[0], {stage2_partial_carry[0], 1'b0}, stage2_partial_sum[1]);
+  assign sum_level3 = carry_save(sum_level2[0], sum_level2[1], {stage2_partial_carry[1], 1'b0});
 
   assign low_sum = sum_level3[0][LOW_BITS-1:0] + sum_level3[1][LOW_BITS-1:0];
 
