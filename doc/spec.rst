@@ -434,13 +434,12 @@ record loses only the seven bits below 2\ :sup:`-25`.
 ---------------------------
 
 The sum of the squares crosses the stage 2 register in carry-save form, and
-stage 3 holds the only carry-propagate adder. The final compression, the
-36-bit adder and the compare were first planned in one stage with the wire
-to the FIFOs. That stage would have missed timing at SS by about 140 ps while stages 2 and 3
-kept about 400 ps of slack, a spread far outside the balance window. Moving
-the partial products into stage 1 instead would have added about 3,264 scan
-flip-flops. With the present split stage 4 holds only the compare, the
-record packing and a short wire to the FIFO placed beside its filter.
+the carry-propagate adder is split between stages 3 and 4. The final
+compression, the 36-bit adder and the compare were first planned in one stage
+with the wire to the FIFOs. That stage would have missed timing at SS by
+about 140 ps while stages 2 and 3 kept about 400 ps of slack, a spread far
+outside the balance window. Moving the partial products into stage 1 instead
+would have added about 3,264 scan flip-flops.
 
 Every filter stage has the register-to-register budget of section 10, and
 the worst slacks of the four stages must lie within 80 ps of each other at
@@ -448,18 +447,23 @@ routed sign-off. The table gives the present content of each stage.
 
 .. table:: Filter stages
 
-   =====  ====================================  ==========================================
-   Stage  Logic                                 Result registered
-   =====  ====================================  ==========================================
-   1      18-bit subtract, conditional negate   Three 17-bit magnitudes
-   2      Partial products, six rows to three   Sum of squares as three carry-save rows
-   3      Three rows to two, 36-bit add         Exact 36-bit r²
-   4      Cutoff compare, record packing        48-bit pair record in the FIFO
-   =====  ====================================  ==========================================
+   =====  ================================================  ==========================================
+   Stage  Logic                                             Result registered
+   =====  ================================================  ==========================================
+   1      Two 18-bit subtractions, magnitude select         Three 17-bit magnitudes
+   2      Partial products, nine rows to two per square,    Sum of squares as four carry-save rows
+          six rows to four
+   3      Four rows to two, low 16 bits of r²               Low r² bits, their carry, two high rows
+   4      High 20 bits of r², cutoff compare in             48-bit pair record in the FIFO
+          carry-save form, record packing
+   =====  ================================================  ==========================================
 
-Logic is moved between stages from the first placed timing until the worst
-slacks are level. The first two levels of the sum of squares already sit in
-stage 2 for this reason.
+The compare does not wait for the high adder: r² is compared with the cutoff
+in carry-save form, and the adder only forms the record's r² field.
+
+Logic was moved between the stages from placed timing until the worst slacks
+were level. In the placement of variant ``tim11`` (commit ``35a5185``) the
+four stages ended at +57, +36, +106 and +81 ps, a spread of 70 ps.
 
 8. Backpressure and Busy
 ========================
@@ -483,8 +487,10 @@ not yet taken.
 
 The merge moves up to one record per lane per clock from the 2N FIFOs into
 two lane queues. A full FIFO is served before the others, so that hold falls
-as early as possible. The choice among the other FIFOs is free, since the
-order of records on the lanes is free.
+as early as possible. Among the others the merge rotates a turn over the
+FIFOs. A FIFO that has waited seven cycles at the turn is served first, even
+when it is full, at the cost of a hold cycle, so that no FIFO starves while
+two others stay full. The order of records on the lanes is free.
 
 Each lane has a two-entry output queue. The lane's valid and data outputs are
 registers, and the lane ready input advances the queue head and its count
