@@ -1,3 +1,4 @@
 run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,record
 001,1781d26,detailed placement,-387.4,-57360,-8.8,0,,6715,49670,runs/001-trial-placement.rst
 002,a0a5851,detailed placement,-89.2,-7990,,,,6791,49181,runs/002-registered-events.rst
+003,35a5185,detailed placement,+19,0,,,,6684,48715,runs/003-filter-split.rst
