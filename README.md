@@ -10,7 +10,7 @@ programmed cutoff on two 48-bit valid/ready lanes. A 256-bit force-return bus
 of the neighboring cluster crosses the block through two register stages.
 The chip carries 16 copies.
 
-![Placed block, run 002](runs/img/002-place.png)
+![Placed block, run 003](runs/img/003-place.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -29,11 +29,11 @@ below come from the runs named, at the commits named.
 | Testbench, ten runs | BENCH PASS | pass | `make bench` | 5e3941e |
 | Home cell cycles (workload run) | at most 7,400 | 7,362 (153 hold cycles) | `make bench` | 5e3941e |
 | Latency, bank address to FIFO write | at most 11 cycles | 7 on the pair path, 9 on the longest register path (RTL) | `make check-latency-rtl` | 4afecd7 |
-| Placed cells | about 50,000 | 49,181 plus 3,555 taps, `HOME_ATOMS` = 4 | run 002 | a0a5851 |
+| Placed cells | about 50,000 | 48,715 plus 3,603 taps, `HOME_ATOMS` = 4 | run 003 | 35a5185 |
 | Outline | 3:2 at 53% | 187.92 x 125.28 um die, 52.8% | run 001 | 461523b |
-| Setup at SS, placed | WNS no worse than -44 ps | -89 ps | run 002 | a0a5851 |
-| Filter stage balance | within 80 ps | 646 ps (placed) | run 002 | a0a5851 |
-| SLVT share | at most 25% | 4.9% (placed) | run 002 | a0a5851 |
+| Setup at SS, placed | WNS no worse than -44 ps | +19 ps, TNS 0 | run 003 | 35a5185 |
+| Filter stage balance | within 80 ps at routed sign-off | 70 ps (placed) | run 003 | 35a5185 |
+| SLVT share | at most 25% | 3.7% (placed) | run 003 | 35a5185 |
 | Setup and hold, routed, every mode and corner | no violation | not yet run | | |
 | Static IR drop | 3% per rail | not yet run | | |
 | DRC, LVS, antennas | clean | not yet run | | |
