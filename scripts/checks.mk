@@ -96,10 +96,11 @@ checks:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Mutants run since the testbench passes; CI_MUTANTS=0 leaves them out.
+# Coverage and mutants run since the testbench passes; CI_MUTANTS=0 leaves
+# the mutants out.
 comma      := ,
 CI_MUTANTS ?= 1
-CI_ONLY     = lock,design,bench$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
+CI_ONLY     = lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
 CI_ODB     ?= $(CHECK_RESULTS)/3_3_place_gp.odb
 CI_CORES   ?=
 
