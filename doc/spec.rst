@@ -670,7 +670,8 @@ and the runs are listed below.
    ``workload``      One 64-atom home cell with 13 full neighbors, uniform positions,
                      cutoff 1.0, lanes always ready
    ``partial``       Home counts not a multiple of N, below N and zero over a home
-                     range, and corner cells that force bank conflicts
+                     range, and cells that make both streams meet on one bank, with
+                     STALL_CYCLES held exactly to the model's
    ``uneven``        Full home cell, class 110 and 111 cells empty, the rest full, with
                      the cycle count held to the model's
    ``backpressure``  Random and bursty lane ready, then lanes stopped after the last
@@ -684,13 +685,15 @@ and the runs are listed below.
    ``handover``      ``imp_valid`` held high across the end of a run and a core reset,
                      the beat taken in the START cycle
    ``config``        Reset values, every dropped write, REGION rules, CUTOFF above 1.0,
-                     cutoff changed in both directions, a slot written twice, REGION
-                     rewritten after imports
+                     cutoff changed in both directions, pairs at, just below and just
+                     above four cutoffs, a slot written twice, REGION rewritten after
+                     imports
    ``shapes``        Every region shape
    ================  ==================================================================
 
 Every run also checks the pass-through bus on every cycle, the lanes and the
-import port during resets, and the counters after each run.
+import port during resets, and after each run STALL_CYCLES and PAIR_COUNT
+against the model exactly.
 
 The workload run prints ``FIGURE home_cell_cycles N`` (core cycles from START
 to the fall of BUSY) and ``FIGURE hold_cycles N`` (from HOLD_CYCLES). It also
