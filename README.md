@@ -27,6 +27,8 @@ below come from the runs named, at the commits named.
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
 | Testbench, ten runs | BENCH PASS | pass | `make bench` | 5e3941e |
+| Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | `signoff run --only coverage` | 76283ae |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff run --only mutants` | 76283ae |
 | Home cell cycles (workload run) | at most 7,400 | 7,362 (153 hold cycles) | `make bench` | 5e3941e |
 | Latency, bank address to FIFO write | at most 11 cycles | 7 on the pair path, 9 on the longest register path (RTL) | `make check-latency-rtl` | 4afecd7 |
 | Placed cells | about 50,000 | 48,715 plus 3,603 taps, `HOME_ATOMS` = 4 | run 003 | 35a5185 |
@@ -51,7 +53,7 @@ Verilator 5, Icarus Verilog and KLayout, and Python 3.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command of CI (`.ci/run` calls it): lock, design, bench and mutants, the flow through global placement with its checks, the early sign-off run, the floorplan and latency checks |
+| `make ci` | The test command of CI (`.ci/run` calls it): lock, design, bench, coverage and mutants, the flow through global placement with its checks, the early sign-off run, the floorplan and latency checks |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make synth`, `make floorplan`, `make place` | The flow to each stage, one database per stage under `build/flow` |
 | `make cts`, `make route`, `make finish` | The back end to GDS |
