@@ -111,8 +111,8 @@ clean-flow:
 # ----------------------------------------------------------------------------
 
 ci-flow: stage-inputs
-	$(ORFS) 3_3_place_gp
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks PSF_CHECKED_ODB=3_3_place_gp.odb
+	$(ORFS) 3_4_place_resized
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks PSF_CHECKED_ODB=3_4_place_resized.odb
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -101,7 +101,7 @@ checks:
 comma      := ,
 CI_MUTANTS ?= 1
 CI_ONLY     = lock,design,bench,coverage$(if $(filter 1,$(CI_MUTANTS)),$(comma)mutants)
-CI_ODB     ?= $(CHECK_RESULTS)/3_3_place_gp.odb
+CI_ODB     ?= $(CHECK_RESULTS)/3_4_place_resized.odb
 CI_CORES   ?=
 
 # A SIGNOFF FAIL line fails the step even where signoff exits 0.
