@@ -53,7 +53,7 @@ Verilator 5, Icarus Verilog and KLayout, and Python 3.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command of CI (`.ci/run` calls it): lock, design, bench, coverage and mutants, the flow through global placement with its checks, the early sign-off run, the floorplan and latency checks |
+| `make ci` | The test command of CI (`.ci/run` calls it): lock, design, bench, coverage and mutants, the flow through global placement and the scan stitch with its checks, the early sign-off run, the floorplan and latency checks |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make synth`, `make floorplan`, `make place` | The flow to each stage, one database per stage under `build/flow` |
 | `make cts`, `make route`, `make finish` | The back end to GDS |
