@@ -190,12 +190,16 @@ synchronizers are not on any chain. The chains are listed below.
    ==========  ===========  =================  ==================  ================
    Chain k     Clock        Input              Output              Length
    ==========  ===========  =================  ==================  ================
-   0 to 6      ``clk``      ``scan_in[k]``     ``scan_out[k]``     to be measured
-   7           ``cfg_clk``  ``scan_in[7]``     ``scan_out[7]``     to be measured
+   0 to 6      ``clk``      ``scan_in[k]``     ``scan_out[k]``     893 or 894
+   7           ``cfg_clk``  ``scan_in[7]``     ``scan_out[7]``     75
    ==========  ===========  =================  ==================  ================
 
 In the RTL ``scan_out`` is tied low and ``scan_in`` is unread, so the chains
-exist only in the routed netlist.
+exist only in the placed and routed netlist. The lengths were counted on the
+stitched placement of commit ``46152bf`` by tracing each chain from its input
+port to its output port. The chains invert, since SDFHx1 has only an
+inverted output, and the scan shift simulation (``make check-scan-shift``)
+derives the expected polarity from the netlist.
 
 9. Integrator Requirements
 ==========================
