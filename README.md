@@ -30,12 +30,14 @@ below come from the runs named, at the commits named.
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | `signoff run --only coverage` | 76283ae |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff run --only mutants` | 76283ae |
 | Home cell cycles (workload run) | at most 7,400 | 7,362 (153 hold cycles) | `make bench` | 5e3941e |
-| Latency, bank address to FIFO write | at most 11 cycles | 7 on the pair path, 9 on the longest register path (RTL) | `make check-latency-rtl` | 4afecd7 |
+| Latency, bank address to FIFO write | at most 11 cycles | 7 on the pair path, 9 on the longest register path, RTL and stitched placement | `make check-latency-rtl`, `check-latency-netlist` | 46152bf |
 | Placed cells | about 50,000 | 48,715 plus 3,603 taps, `HOME_ATOMS` = 4 | run 003 | 35a5185 |
 | Outline | 3:2 at 53% | 187.92 x 125.28 um die, 52.8% | run 001 | 461523b |
 | Setup at SS, placed | WNS no worse than -44 ps | +19 ps, TNS 0 | run 003 | 35a5185 |
 | Filter stage balance | within 80 ps at routed sign-off | 70 ps (placed) | run 003 | 35a5185 |
 | SLVT share | at most 25% | 3.7% (placed) | run 003 | 35a5185 |
+| Scan shift through every chain | pattern intact | 7 chains of 893 or 894 and one of 75, intact | `make check-scan-shift` on the stitched placement | 46152bf |
+| Four-state reset simulation | no control output unknown | pass on RTL and on the stitched placement | `make check-reset-sim-netlist` | 46152bf |
 | Setup and hold, routed, every mode and corner | no violation | not yet run | | |
 | Static IR drop | 3% per rail | not yet run | | |
 | DRC, LVS, antennas | clean | not yet run | | |
