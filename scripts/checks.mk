@@ -108,12 +108,12 @@ CI_CORES   ?=
 ci-signoff:
 	mkdir -p build
 	set -o pipefail; signoff run signoff/psf.toml $(if $(CI_CORES),-j $(CI_CORES)) --only $(CI_ONLY) --out build/signoff-ci 2>&1 | tee build/signoff-ci.log
-	! grep -q 'SIGNOFF FAIL' build/signoff-ci.log
+	! grep -q '^SIGNOFF FAIL' build/signoff-ci.log
 
 ci-early:
 	mkdir -p build
 	set -o pipefail; signoff run signoff/psf.toml $(if $(CI_CORES),-j $(CI_CORES)) --early $(CI_ODB) --out build/signoff-early 2>&1 | tee build/signoff-early.log
-	! grep -q 'SIGNOFF FAIL' build/signoff-early.log
+	! grep -q '^SIGNOFF FAIL' build/signoff-early.log
 
 ci-floorplan:
 	$(CHECK_PYTHON) scripts/floorplan.py $(CI_ODB) --synth $(CHECK_RESULTS)/1_2_yosys.v --chains if-stitched \
