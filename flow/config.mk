@@ -89,6 +89,10 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
 
+# Routed slews came out up to 35% above the global route estimate, so slew is
+# repaired to 80% of the limit.
+export SLEW_MARGIN        = 20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

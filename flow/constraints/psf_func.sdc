@@ -87,11 +87,10 @@ set_output_delay {*}$config 0 [get_ports {scan_out[7]}]
 
 # The chains carry no traffic while scan_en is low, and the shift mode holds
 # them to the tester's budget. Here the zero delays above give each end its
-# clock, and one core period bounds it in place of a port budget.
+# clock and the hold check of the shift mode, so that the flow repairs it,
+# and one core period bounds setup in place of a port budget.
 set_max_delay -ignore_clock_latency 888.8 -from [get_ports {scan_in[*]}]     ;# shift data only, budgeted in the shift mode
 set_max_delay -ignore_clock_latency 888.8 -to   [get_ports {scan_out[*]}]    ;# shift data only, budgeted in the shift mode
-set_false_path -hold -from [get_ports {scan_in[*]}]                          ;# shift data only, held in the shift mode
-set_false_path -hold -to   [get_ports {scan_out[*]}]                         ;# shift data only, held in the shift mode
 
 # ----------------------------------------------------------------------------
 # Crossings and asynchronous resets
