@@ -2,3 +2,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,r
 001,1781d26,detailed placement,-387.4,-57360,-8.8,0,,6715,49670,runs/001-trial-placement.rst
 002,a0a5851,detailed placement,-89.2,-7990,,,,6791,49181,runs/002-registered-events.rst
 003,35a5185,detailed placement,+19,0,,,,6684,48715,runs/003-filter-split.rst
+004,79d72d5 (RTL) 2615d43 (flow),sign-off (routed),-9.9,-37,-9.1,0,0,7790,52233,runs/004-first-routed.rst
