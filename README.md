@@ -10,7 +10,7 @@ programmed cutoff on two 48-bit valid/ready lanes. A 256-bit force-return bus
 of the neighboring cluster crosses the block through two register stages.
 The chip carries 16 copies.
 
-![Placed block, run 003](runs/img/003-place.png)
+![Routed block, run 004](runs/img/004-routed.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -19,28 +19,37 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-The block is **not signed off**. The full-size RTL passes its testbench and
-the throughput goal, and the design has been placed at the real clock.
-Clock tree, routing, GDS and a whole sign-off run are in progress. Figures
-below come from the runs named, at the commits named.
+The block is **not signed off**. The full-size RTL passes its testbench,
+coverage and mutants and meets the throughput goal. The first routed block
+(run 004, variant `be3`, RTL of commit 79d72d5) went through a whole
+`signoff run`: 25 checks pass, among them DRC, LVS, equivalence, gate-level
+simulation, crossings, clocks, routing, power and IR drop. Setup misses by
+9.9 ps at SS, shift-mode hold by 9.1 ps at FF, 140 pins exceed the slew
+limit, and the layout is one RTL revision older than the present RTL. The
+RTL is not yet frozen. Figures below come from the runs named, at the
+commits named.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Testbench, ten runs | BENCH PASS | pass | `make bench` | 5e3941e |
+| Testbench, ten runs | BENCH PASS | pass | `make bench` | 46152bf |
 | Coverage | 90% of lines and branches | 100% of lines, 99.0% of branches | `signoff run --only coverage` | 76283ae |
 | Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 19 of 20 | `signoff run --only mutants` | 76283ae |
-| Home cell cycles (workload run) | at most 7,400 | 7,362 (153 hold cycles) | `make bench` | 5e3941e |
+| Home cell cycles (workload run) | at most 7,400 | 7,362 (153 hold cycles) | `make bench` | 46152bf |
 | Latency, bank address to FIFO write | at most 11 cycles | 7 on the pair path, 9 on the longest register path, RTL and stitched placement | `make check-latency-rtl`, `check-latency-netlist` | 46152bf |
 | Placed cells | about 50,000 | 48,715 plus 3,603 taps, `HOME_ATOMS` = 4 | run 003 | 35a5185 |
 | Outline | 3:2 at 53% | 187.92 x 125.28 um die, 52.8% | run 001 | 461523b |
 | Setup at SS, placed | WNS no worse than -44 ps | +19 ps, TNS 0 | run 003 | 35a5185 |
-| Filter stage balance | within 80 ps at routed sign-off | 70 ps (placed) | run 003 | 35a5185 |
+| Filter stage balance | within 80 ps at routed sign-off | 70 ps (placed); routed not yet measured | run 003 | 35a5185 |
 | SLVT share | at most 25% | 3.7% (placed) | run 003 | 35a5185 |
+| Setup, routed, every mode and corner | no violation | -9.9 ps func SS (10 endpoints), others met | run 004 | 79d72d5 |
+| Hold, routed, every mode and corner | no violation | -9.1 ps shift FF (2 endpoints), func met (+2.6 ps FF) | run 004 | 79d72d5 |
+| Slew, capacitance, fanout | Liberty and SDC limits | 140 pins over 320 ps slew at SS | run 004 | 79d72d5 |
+| Clock at port registers | within 44 ps of the mean | 24 ps port skew; tree skew 62 ps, clock pin slew 41 ps at TT | run 004 | 79d72d5 |
+| Static IR drop | 3% per rail | 2.95% (estimate, typical SRAM view) | run 004 | 79d72d5 |
+| DRC, LVS, antennas, routing | clean | clean (ASAP7 has no antenna rules) | run 004 | 79d72d5 |
+| Equivalence, gate-level simulation | pass | pass | run 004 | 79d72d5 |
 | Scan shift through every chain | pattern intact | 7 chains of 893 or 894 and one of 75, intact | `make check-scan-shift` on the stitched placement | 46152bf |
 | Four-state reset simulation | no control output unknown | pass on RTL and on the stitched placement | `make check-reset-sim-netlist` | 46152bf |
-| Setup and hold, routed, every mode and corner | no violation | not yet run | | |
-| Static IR drop | 3% per rail | not yet run | | |
-| DRC, LVS, antennas | clean | not yet run | | |
 
 Open items stand in [signoff/pending](signoff/pending) with their figures.
 
