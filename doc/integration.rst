@@ -105,8 +105,9 @@ After a core reset the import port stays closed until REGION is written.
 
 The port budgets are counted from the mean clock arrival at the macro's
 registers. The top therefore balances its clock to those registers, taking
-the macro's clock insertion delay from the Liberty model. The insertion delay
-is to be measured.
+the macro's clock insertion delay from the Liberty model. In the first routed
+block (run 004) the mean insertion delay of ``clk`` was 424 ps at SS, 302 ps
+at TT and 235 ps at FF, measured on the clock tree's database.
 
 5. Port Budgets
 ===============
@@ -173,9 +174,8 @@ part that the macro's measured drop leaves. The macro's analysis takes
    Figure                       Value
    ===========================  ==================
    SRAM power, each of eight    1.5 mW (estimate)
-   Macro power at SS            to be measured
-   Static IR drop, VDD          to be measured
-   Static IR drop, VSS          to be measured
+   Macro power, workload, TT    72.9 mW (estimate)
+   Static IR drop, worst rail   2.95% (estimate)
    ===========================  ==================
 
 8. Scan
@@ -239,10 +239,10 @@ table lists those figures and the ones still to be measured.
    SRAM power                        Specification figure                Estimate
    Static IR drop                    SRAM power, workload activity       Estimate
    Outline                           53% of planned area at 3:2          Planned 186 x 124 um
-   Cell count                        First synthesis                     To be measured
-   Setup and hold slack              Routed macro                        To be measured
-   Clock insertion delay             Routed macro                        To be measured
-   Scan chain lengths                Stitched netlist                    To be measured
+   Cell count                        First synthesis                     46,786 cells; 48,715 placed (run 003)
+   Setup and hold slack              Routed macro                        -9.9 and -9.1 ps in run 004, open
+   Clock insertion delay             Routed macro                        424 ps at SS (run 004)
+   Scan chain lengths                Stitched netlist                    893, 894 and 75 (section 8)
    ================================  ==================================  ======================
 
 The outline is fixed at RTL freeze from the first synthesized netlist, and
