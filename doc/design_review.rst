@@ -169,3 +169,43 @@ The outline, the pin counts of every edge, the SRAM read path, the hold
 signal, the broadcast, the port paths, the pass-through, the bank mapping of
 every region shape, the filter widths and the 7-cycle latency were
 recomputed without a fault.
+
+Changes made during implementation were checked against the same kinds of
+case, and the table below lists each with the case that called for it.
+
+.. list-table:: Changes after the review
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Case
+     - Severity
+     - Change
+     - Covered by
+   * - 16
+     - Workload with all cells full: stream 0 ran out of its own cells in
+       batches 8 to 15 and took position 7, so the batch grew to 448 plus
+       the home reads and both streams met on one bank. The schedule took
+       7,308 cycles with 8 stalls, and the run missed 7,400.
+     - Medium
+     - A stream takes a cell only while it has no more reads left than the
+       other stream (Spec 6.3). The schedule falls to 7,172 cycles with no
+       stall.
+     - Bench runs ``workload`` and ``partial`` (STALL_CYCLES held exactly
+       to the model)
+   * - 17
+     - With one home read in four, the workload held the pipeline for 202
+       cycles, mostly while stream 0 read the home cell, and took 7,424
+       cycles.
+     - Medium
+     - The home cell is read on one issue in eight (Spec 6.3). Holds fall to
+       153 and the run to 7,362 cycles.
+     - Bench run ``workload`` (``home_cell_cycles``, ``hold_cycles``)
+   * - 18
+     - Placed at SS, the filter stages were 646 ps apart and stages 2 and 3
+       missed, because stage 4 held only the compare.
+     - High
+     - The adder is split between stages 3 and 4 and the compare works in
+       carry-save form (Spec 7.3).
+     - Stage balance script on placed timing (70 ps, run 003) and on routed
+       timing
