@@ -39,7 +39,7 @@ commits named.
 | Placed cells | about 50,000 | 48,715 plus 3,603 taps, `HOME_ATOMS` = 4 | run 003 | 35a5185 |
 | Outline | 3:2 at 53% | 187.92 x 125.28 um die, 52.8% | run 001 | 461523b |
 | Setup at SS, placed | WNS no worse than -44 ps | +19 ps, TNS 0 | run 003 | 35a5185 |
-| Filter stage balance | within 80 ps at routed sign-off | 70 ps (placed); routed not yet measured | run 003 | 35a5185 |
+| Filter stage balance | within 80 ps at routed sign-off | 75 ps on routed sign-off timing (run 004); 70 ps placed at 35a5185 (run 003) | run 004 | 79d72d5 |
 | SLVT share | at most 25% | 3.7% (placed) | run 003 | 35a5185 |
 | Setup, routed, every mode and corner | no violation | -9.9 ps func SS (10 endpoints), others met | run 004 | 79d72d5 |
 | Hold, routed, every mode and corner | no violation | -9.1 ps shift FF (2 endpoints), func met (+2.6 ps FF) | run 004 | 79d72d5 |
