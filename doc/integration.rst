@@ -197,9 +197,11 @@ synchronizers are not on any chain. The chains are listed below.
 In the RTL ``scan_out`` is tied low and ``scan_in`` is unread, so the chains
 exist only in the placed and routed netlist. The lengths were counted on the
 stitched placement of commit ``46152bf`` by tracing each chain from its input
-port to its output port. The chains invert, since SDFHx1 has only an
-inverted output, and the scan shift simulation (``make check-scan-shift``)
-derives the expected polarity from the netlist.
+port to its output port. Each flip-flop passes the inverted output of the
+one before it, since SDFHx1 has only an inverted output, so a chain of odd
+length inverts and one of even length does not (chains 1 and 5 at this
+commit). The scan shift simulation (``make check-scan-shift``) derives the
+expected polarity of each chain from the netlist.
 
 9. Integrator Requirements
 ==========================
