@@ -85,7 +85,9 @@ export PRE_RESIZE_TCL         = $(FLOW_DIR)/scan_stitch.tcl
 # Timing repair
 # ----------------------------------------------------------------------------
 
-export SETUP_SLACK_MARGIN = 0
+# Run 004 lost 10 ps of setup from global route to the extracted layout, so
+# setup is repaired with that much to spare.
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 10
 export TNS_END_PERCENT    = 100
 

@@ -215,7 +215,101 @@ corner_slack "clock tree"
 # Timing repair at both corners
 # ----------------------------------------------------------------------------
 
-repair_timing_helper
+# Setup first. Hold then may use the LVT delay cells HB1xp67 to HB4xp67,
+# which the platform bars with every other xp cell: one HB4xp67 delays as
+# much as three BUFx2 in 0.38 um of row in place of 0.81. Run 005's rebuild
+# at 35a5185 put 2,711 BUFx2 on hold paths, 813 of them in the 2.8 um strip
+# beside the west pass-through fence; global-route repair then found that
+# strip full and pushed 310 cells up to 37 um away (-226 ps at SS).
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_L */HB2xp67_ASAP7_75t_L */HB3xp67_ASAP7_75t_L */HB4xp67_ASAP7_75t_L}]
+if {[llength $hold_cells] != 8} {
+  error "expected the four LVT delay cells at both corners, found [llength $hold_cells] views"
+}
+repair_timing_helper -setup
+unset_dont_use $hold_cells
+repair_timing_helper -hold
+set_dont_use $hold_cells
+
+# ----------------------------------------------------------------------------
+# Pass-through port buffers into the fences
+# ----------------------------------------------------------------------------
+
+# The input buffer and the hold cells between a fret_in port and its stage 1
+# register, and the inverter and buffers between a stage 2 register and its
+# fret_out port,
+# serve that register alone. They join its fence, which stands half empty,
+# so that the strip between fence and SRAM keeps room for later repair.
+# Cells are taken nearest the register first while the fence's rows stay
+# under 85% full.
+proc fence_fill {group} {
+  set area 0
+  foreach inst [$group getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * double([$master getHeight])}]
+  }
+  set box  [lindex [[$group getRegion] getBoundaries] 0]
+  return [list $area [expr {[$box getDX] * double([$box getDY])}]]
+}
+
+proc buffer_master {inst} {
+  set name [[$inst getMaster] getName]
+  expr {[string match BUF* $name] || [string match HB* $name] || [string match INV* $name]}
+}
+
+# Single-sink buffers and inverters from a register pin towards a port: back through D for
+# stage 1, forward from QN for stage 2
+proc port_buffers {inst side} {
+  set found {}
+  set iterm [$inst findITerm [expr {$side eq "in" ? "D" : "QN"}]]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} break
+    set next NULL
+    set sinks 0
+    foreach other [$net getITerms] {
+      # A scan chain's next flip-flop shares the output net of stage 2
+      if {[[$other getMTerm] getName] eq "SI"} continue
+      if {[$other isOutputSignal]} {
+        if {$side eq "in"} { set next [$other getInst] }
+      } else {
+        incr sinks
+        if {$side eq "out"} { set next [$other getInst] }
+      }
+    }
+    if {$sinks != 1 || $next eq "NULL" || ![buffer_master $next] || [$next getGroup] ne "NULL"} break
+    lappend found $next
+    set iterm [$next findITerm [expr {$side eq "in" ? "A" : "Y"}]]
+  }
+  return $found
+}
+
+foreach {stage side} {stage1 in stage2 out} {
+  set group [$block findGroup fret_$stage]
+  if {$group eq "NULL"} {
+    error "fence group fret_$stage not found"
+  }
+  set rings {}
+  foreach inst [$group getInsts] {
+    set depth 0
+    foreach buffer [port_buffers $inst $side] {
+      lappend rings [list $depth $buffer]
+      incr depth
+    }
+  }
+  lassign [fence_fill $group] area capacity
+  set joined 0
+  foreach entry [lsort -integer -index 0 $rings] {
+    set buffer [lindex $entry 1]
+    set master [$buffer getMaster]
+    set size   [expr {[$master getWidth] * double([$master getHeight])}]
+    if {$area + $size > 0.85 * $capacity} break
+    $group addInst $buffer
+    set area [expr {$area + $size}]
+    incr joined
+  }
+  puts [format "Fence fret_%s: %d of %d port buffers joined, rows %.0f%% full" \
+    $stage $joined [llength $rings] [expr {100.0 * $area / $capacity}]]
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
