@@ -63,6 +63,11 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 export PSF_UTILIZATION = 53
 
+# Die outline frozen with the RTL at 35a5185: 53% starting utilization over a
+# 3:2 rectangle gave 189.540 x 126.360 um (23,950 um2), core 187.380 x
+# 124.200 um inside a 1.08 um margin.
+export PSF_DIE_SIZE = 189.540 126.360
+
 export MACRO_PLACE_HALO  = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1

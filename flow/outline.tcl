@@ -37,6 +37,15 @@ set height      [expr {(5 * $margin + sqrt($margin * $margin + 6 * $core_area)) 
 set height      [expr {round($height / 1.08) * 1.08}]
 set width       [expr {1.5 * $height}]
 
+puts [format "Outline from the synthesized area: cells %.0f um2, SRAMs %.0f um2, die %.3f x %.3f um" \
+  $cell_area $sram_area $width $height]
+
+# Since RTL freeze the die is the one this computation gave at freeze, so
+# that later netlists keep the outline given to chip integration.
+if {[info exists ::env(PSF_DIE_SIZE)] && $::env(PSF_DIE_SIZE) ne ""} {
+  lassign $::env(PSF_DIE_SIZE) width height
+}
+
 set ::env(DIE_AREA)  [format "%.3f %.3f %.3f %.3f" 0 0 $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 
