@@ -55,6 +55,7 @@ stage-inputs:
 	$(call stage_inputs,$(RESULTS)/3_4_place_resized.odb,flow/scan_stitch.tcl,)
 	$(call stage_inputs,$(RESULTS)/4_1_cts.odb,flow/cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/corner_slack.tcl,Timing repair|Clock tree)
 	$(call stage_inputs,$(RESULTS)/5_1_grt.odb,flow/route_setup.tcl flow/route_check.tcl,Routing)
+	$(call stage_inputs,$(RESULTS)/5_3_fillcell.odb,flow/eco.tcl flow/corner_slack.tcl,Engineering change)
 	$(call stage_inputs,$(FLOW_WORK)/logs/asap7/psf/$(FLOW_VARIANT)/6_report.log,flow/final_setup.tcl flow/final_report.tcl,Finish)
 
 # ----------------------------------------------------------------------------
@@ -123,7 +124,9 @@ bench:
 
 # The release: every stage to GDS in one variant, then sign-off and the
 # block's own checks on its routed database. Every check runs, and the target
-# fails when any of them fails.
+# fails when any of them fails. SIGNOFF_ARGS=--record writes the run's
+# figures to runs/signoff.csv, which later runs are compared with.
+SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := check-latency-rtl check-latency-netlist check-stage-balance-signoff check-slvt \
                   check-floorplan check-scan-shift check-reset-sim-netlist
 
@@ -131,7 +134,7 @@ signoff: stage-inputs
 	$(ORFS) finish
 	mkdir -p build
 	failed=""; \
-	signoff run signoff/psf.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) 2>&1 | tee build/signoff-$(FLOW_VARIANT).log || failed="signoff"; \
+	signoff run signoff/psf.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff-$(FLOW_VARIANT).log || failed="signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_RESULTS=$(RESULTS) ODB=$(RESULTS)/6_final.odb CHAINS=required \
 	    || failed="$$failed $$check"; \

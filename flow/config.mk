@@ -119,6 +119,14 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_check.tcl
 
 # ----------------------------------------------------------------------------
+# Engineering change
+# ----------------------------------------------------------------------------
+
+# The routed block is extracted and repaired where it misses setup, hold,
+# slew or capacitance, before the fill cells (flow/eco.tcl).
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/eco.tcl
+
+# ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------
 
