@@ -41,11 +41,16 @@ check-stage-balance:
 	  $(if $(filter 4_% 5_% 6_%,$(notdir $(ODB))),--propagated) --rtl-json $(CHECK_RTL_JSON) \
 	  --out $(CHECK_WORK)/stage_balance/$(notdir $(basename $(ODB))).txt
 
-# signoff's own setup slacks of every endpoint, after a whole run
-check-stage-balance-signoff: STA ?= $(firstword $(wildcard build/signoff/psf/timing/func/*/sta.tsv))
+# signoff's own setup slacks of every endpoint, after a whole run, at each
+# corner of the functional mode; every corner must hold the rule
+SIGNOFF_STA_CORNERS ?= SS TT FF
 check-stage-balance-signoff:
 	$(CHECK_PYTHON) scripts/latency.py --rtl --json $(CHECK_RTL_JSON) --elaborate-only
-	$(CHECK_PYTHON) scripts/stage_balance.py --report $(or $(STA),build/signoff/psf/timing/func/SS/sta.tsv) --rtl-json $(CHECK_RTL_JSON)
+	$(if $(STA),$(CHECK_PYTHON) scripts/stage_balance.py --report $(STA) --rtl-json $(CHECK_RTL_JSON), \
+	  for corner in $(SIGNOFF_STA_CORNERS); do \
+	    echo "stage balance at $$corner"; \
+	    $(CHECK_PYTHON) scripts/stage_balance.py --report build/signoff/psf/timing/func/$$corner/sta.tsv --rtl-json $(CHECK_RTL_JSON) || exit 1; \
+	  done)
 
 # ----------------------------------------------------------------------------
 # Vt mix, floorplan and scan rules
