@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: synth floorplan place cts route finish clock-report picture congestion bench ci-flow clean-flow signoff
+.PHONY: synth floorplan place cts route finish clock-report views picture congestion bench ci-flow clean-flow signoff
 
 # ----------------------------------------------------------------------------
 # Stage inputs
@@ -91,6 +91,13 @@ clock-report:
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=clock_report_$$corner; \
 	done
 
+# Liberty views at SS and FF and the abstract LEF of the routed block, each
+# corner in a session of its own
+views:
+	for corner in slow fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner; \
+	done
+
 # Placement picture of a database, by default the detailed placement
 picture: PICTURE_ODB ?= $(RESULTS)/3_5_place_dp.odb
 picture:
@@ -122,8 +129,8 @@ ci-flow: stage-inputs
 bench:
 	signoff run signoff/psf.toml --only design,bench --out build/signoff-bench
 
-# The release: every stage to GDS in one variant, then sign-off and the
-# block's own checks on its routed database. Every check runs, and the target
+# The release: every stage to GDS in one variant with the Liberty and LEF
+# views, then sign-off and the block's own checks on its routed database. Every check runs, and the target
 # fails when any of them fails. SIGNOFF_ARGS=--record writes the run's
 # figures to runs/signoff.csv, which later runs are compared with.
 SIGNOFF_ARGS ?=
@@ -132,6 +139,7 @@ SIGNOFF_CHECKS := check-latency-rtl check-latency-netlist check-stage-balance-si
 
 signoff: stage-inputs
 	$(ORFS) finish
+	$(MAKE) --no-print-directory views
 	mkdir -p build
 	failed=""; \
 	signoff run signoff/psf.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff-$(FLOW_VARIANT).log || failed="signoff"; \
