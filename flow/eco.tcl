@@ -26,8 +26,7 @@ source [file join [file dirname [info script]] corner_slack.tcl]
 # layout misses is repaired, so that the patch stays small.
 set eco_setup_margin 5.0
 set eco_hold_margin  5.0
-set eco_slew_margin  10
-set eco_cap_margin   10
+set eco_drv_margin   50
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -209,23 +208,9 @@ if {[info exists ::env(FASTROUTE_TCL)] && [file exists $::env(FASTROUTE_TCL)]} {
 }
 global_route -start_incremental
 
-# The scan enable's nets count in both modes, and the functional
-# constraints hold the enable by case analysis; it is released while the
-# resizer works. On the routed database of run 005 the misses were all on
-# those nets (SE pins at up to 443 ps): one round of repair_design left 35
-# of 36, and a second round with the enable released left none.
-if {$repair_drv} {
-  unset_case_analysis [get_ports scan_en]
-  for {set round 1} {$round <= 3} {incr round} {
-    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin -verbose
-    set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-    puts "ECO step 2: repair_design round $round leaves $left slew and capacitance misses"
-    if {!$left} break
-  }
-  set_case_analysis 0 [get_ports scan_en]
-}
 # Pin swaps and buffer removal would rewire cells in place; the resizer
-# keeps to sizing and new buffers here.
+# keeps to sizing and new buffers here. Setup and hold are repaired on the
+# extracted parasitics.
 if {$repair_setup} {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_buffer_removal -verbose
 }
@@ -236,6 +221,25 @@ if {$repair_hold} {
   set_dont_use $hold_cells
 }
 
+# Slew and capacitance are repaired on placement estimates, which the
+# resizer can recompute for the nets it changes; without them it fell back
+# to wire load models, judged the scan enable's nets repaired at 10% margin,
+# and they came back from routing at 420 ps (run 005). Placement estimates
+# put those pins at under 320 ps where the routed wire gave 420, so the
+# margin is wide: repair to half the limit. The scan enable's nets count in
+# both modes, while the functional constraints hold the enable by case
+# analysis, so it is released while the resizer works.
+if {$repair_drv} {
+  estimate_parasitics -placement
+  unset_case_analysis [get_ports scan_en]
+  for {set round 1} {$round <= 3} {incr round} {
+    repair_design -slew_margin $eco_drv_margin -cap_margin $eco_drv_margin -verbose
+    set left [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "ECO step 2: repair_design round $round leaves $left slew and capacitance misses"
+    if {!$left} break
+  }
+  set_case_analysis 0 [get_ports scan_en]
+}
 # Only new and resized cells are legalized; the rest keep their places.
 set locked {}
 foreach inst [$block getInsts] {
