@@ -35,12 +35,25 @@ set_propagated_clock [all_clocks]
 # Extraction
 # ----------------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-
+# extract_parasitics drops the router's patches from the database it runs
+# on, and a database written after it loses wires in the GDS (run 005: 7 M2
+# shapes of the database missing from the GDS). The block is therefore
+# written to a scratch database and extracted by a second OpenROAD process,
+# and this session only reads the SPEF.
 proc eco_extract {tag} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_2_route_$tag.spef
-  write_spef $spef
+  set stem   $::env(RESULTS_DIR)/5_2_route_$tag
+  set spef   $stem.spef
+  write_db $stem.odb
+  set script [open $stem.extract.tcl w]
+  puts $script [join [list \
+    [list read_db $stem.odb] \
+    [list define_process_corner -ext_model_index 0 X] \
+    [list extract_parasitics -ext_model_file $::env(RCX_RULES)] \
+    [list write_spef $spef]] "\n"]
+  close $script
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+  exec openroad -exit -no_init -no_splash -threads $threads $stem.extract.tcl >@ stdout 2>@ stderr
+  file delete $stem.odb
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
