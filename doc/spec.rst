@@ -518,22 +518,27 @@ utilization. About 50,000 cells at an average of 0.13 um\ :sup:`2` take about
 The sum of 12,118 um\ :sup:`2` at 53% gives a core of about
 23,000 um\ :sup:`2`, or about 186 by 124 um.
 
-The outline is recomputed from the first synthesized netlist and fixed at RTL
-freeze. Until then the figures below are planned values.
+The outline was computed from the synthesized netlist at each synthesis and
+is fixed since RTL freeze (commit ``35a5185``): the netlist's standard cells,
+with every flip-flop counted as the scan flip-flop that replaces it, and the
+eight SRAMs at 53% give the die below, rounded to whole 1.08 um rows. The
+flow takes it from ``PSF_DIE_SIZE`` in its configuration.
 
-.. table:: Outline (planned)
+.. table:: Outline at RTL freeze
 
-   ========================  ========================
-   Figure                    Planned
-   ========================  ========================
-   Standard cells            about 50,000
-   Standard cell area        6,500 um\ :sup:`2`
-   SRAM area                 5,618 um\ :sup:`2`
-   Utilization               53%
-   Core area                 23,000 um\ :sup:`2`
-   Core width x height       186 x 124 um
-   North band height         46 um
-   ========================  ========================
+   ========================  ===============================  ========================
+   Figure                    Planned                          Frozen
+   ========================  ===============================  ========================
+   Standard cells            about 50,000                     47,684 synthesized
+   Standard cell area        6,500 um\ :sup:`2`               6,684 um\ :sup:`2`
+   SRAM area                 5,618 um\ :sup:`2`               5,618 um\ :sup:`2`
+   Utilization               53%                              52.9%
+   Die width x height        \-                               189.540 x 126.360 um
+   Die area                  \-                               23,950 um\ :sup:`2`
+   Core width x height       186 x 124 um                     187.380 x 124.200 um
+   Core area                 23,000 um\ :sup:`2`              23,272 um\ :sup:`2`
+   North band height         46 um                            44.2 um of rows
+   ========================  ===============================  ========================
 
 9.2 Placement
 -------------
