@@ -106,8 +106,9 @@ After a core reset the import port stays closed until REGION is written.
 The port budgets are counted from the mean clock arrival at the macro's
 registers. The top therefore balances its clock to those registers, taking
 the macro's clock insertion delay from the Liberty model. In the first routed
-block (run 004) the mean insertion delay of ``clk`` was 424 ps at SS, 302 ps
-at TT and 235 ps at FF, measured on the clock tree's database.
+block at RTL freeze (run 005) the mean insertion delay of ``clk`` was 393 ps
+at SS, 281 ps at TT and 219 ps at FF, with 73 ps of skew at SS, measured on
+the routed database with its extracted parasitics (``make clock-report``).
 
 5. Port Budgets
 ===============
@@ -140,7 +141,7 @@ north edge on M5.
 ``fret_out_valid`` and ``fret_out_data`` repeat ``fret_in_valid`` and
 ``fret_in_data`` two ``clk`` cycles later. Stage 1 sits at the west edge and
 stage 2 at the east edge, and the bus carries no logic. The pins are spread
-on M6 over the height of the north band, about 46 um (planned).
+on M6 over the height of the north band, 44.2 um of rows.
 
 The bus has no reset and keeps forwarding through a core reset and through a
 configuration reset. Its outputs are unknown for the first two cycles after
@@ -174,8 +175,8 @@ part that the macro's measured drop leaves. The macro's analysis takes
    Figure                       Value
    ===========================  ==================
    SRAM power, each of eight    1.5 mW (estimate)
-   Macro power, workload, TT    72.9 mW (estimate)
-   Static IR drop, worst rail   2.95% (estimate)
+   Macro power, workload, TT    69.5 mW (estimate, run 005)
+   Static IR drop, worst rail   3.24% VDD (estimate, run 005, open)
    ===========================  ==================
 
 8. Scan
@@ -196,8 +197,9 @@ synchronizers are not on any chain. The chains are listed below.
 
 In the RTL ``scan_out`` is tied low and ``scan_in`` is unread, so the chains
 exist only in the placed and routed netlist. The lengths were counted on the
-stitched placement of commit ``46152bf`` by tracing each chain from its input
-port to its output port. Each flip-flop passes the inverted output of the
+routed netlist of run 005 by tracing each chain from its input port to its
+output port, and a pattern passed intact through every chain in the scan
+shift simulation. Each flip-flop passes the inverted output of the
 one before it, since SDFHx1 has only an inverted output, so a chain of odd
 length inverts and one of even length does not (chains 1 and 5 at this
 commit). The scan shift simulation (``make check-scan-shift``) derives the
@@ -240,12 +242,13 @@ table lists those figures and the ones still to be measured.
    Slack of SRAM read and write      Typical SRAM view, 10% derate       Estimate
    SRAM power                        Specification figure                Estimate
    Static IR drop                    SRAM power, workload activity       Estimate
-   Outline                           53% of planned area at 3:2          Planned 186 x 124 um
-   Cell count                        First synthesis                     46,786 cells; 48,715 placed (run 003)
-   Setup and hold slack              Routed macro                        -9.9 and -9.1 ps in run 004, open
-   Clock insertion delay             Routed macro                        424 ps at SS (run 004)
+   Outline                           53% of synthesized area at 3:2      Fixed at RTL freeze: 189.540 x 126.360 um
+   Cell count                        Synthesis at RTL freeze             47,684 cells; 52,611 placed (run 005)
+   Setup and hold slack              Routed macro                        -2.3 and -7.3 ps in run 005, open
+   Clock insertion delay             Routed macro                        393 ps at SS (run 005)
    Scan chain lengths                Stitched netlist                    893, 894 and 75 (section 8)
    ================================  ==================================  ======================
 
-The outline is fixed at RTL freeze from the first synthesized netlist, and
-the figures of this document follow the recorded runs from then on.
+The outline was fixed at RTL freeze (commit ``35a5185``) from that
+netlist's synthesized area, and the figures of this document follow the
+recorded runs.

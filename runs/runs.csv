@@ -3,3 +3,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,r
 002,a0a5851,detailed placement,-89.2,-7990,,,,6791,49181,runs/002-registered-events.rst
 003,35a5185,detailed placement,+19,0,,,,6684,48715,runs/003-filter-split.rst
 004,79d72d5 (RTL) 2615d43 (flow),sign-off (routed),-9.9,-37,-9.1,0,0,7790,52233,runs/004-first-routed.rst
+005,35a5185 (RTL) 29f241d (flow),sign-off (routed),-2.3,-2.3,-7.3,0,0,7396,52611,runs/005-release.rst
