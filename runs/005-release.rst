@@ -149,6 +149,12 @@ that no longer fail; those rows were removed. What remains open:
   600 SRAM inputs differ, behind 23 sequencer registers that synthesis left
   without an RTL name.
 
+With the open items of this run in ``signoff/pending``, a second whole run
+on the same database (``signoff run signoff/psf.toml -D variant=base --out
+build/signoff-confirm``) ended SIGNOFF OPEN: 27 checks passed, ``rtl``,
+``ir`` and ``slack`` open, and ``record`` found every figure within 2% of
+``runs/signoff.csv``.
+
 Worst path of each mode, corner and check (made by
 ``scripts/timing_excerpt.py`` from the run's reports):
 
