@@ -28,9 +28,9 @@ one SS endpoint into an SRAM, hold by 7.3 ps at one FF endpoint of a scan
 link (both modes), static IR drop reads 3.24% against 3% (an estimate on the
 typical SRAM view), and 23 sequencer registers that synthesis left without
 RTL names keep 23 registers and 8 SRAM inputs from being matched in the RTL
-comparison. With those four items in signoff/pending, a second whole sign-
-off run on the same database (`--out build/signoff-confirm`) ended SIGNOFF
-OPEN: 27 checks passed, open rtl, ir and slack.
+comparison. With those four items in signoff/pending, a second whole
+sign-off run on the same database (`--out build/signoff-confirm`) ended
+SIGNOFF OPEN: 27 checks passed, open rtl, ir and slack.
 
 **RTL freeze** is declared at commit 35a5185 (run record
 [005](runs/005-release.rst)). The die outline is fixed with it at
