@@ -47,7 +47,7 @@ endef
 
 .PHONY: stage-inputs
 stage-inputs:
-	$(call stage_inputs,$(RESULTS)/1_1_yosys_canonicalize.rtlil,$(RTL_FILES),Design|Libraries and corners|Synthesis)
+	$(call stage_inputs,$(RESULTS)/1_1_yosys_canonicalize.rtlil,$(RTL_FILES) flow/synth_names.tcl flow/constraints/psf_flow.sdc flow/constraints/psf_func.sdc,Design|Libraries and corners|Synthesis)
 	$(call stage_inputs,$(RESULTS)/2_1_floorplan.odb,flow/outline.tcl flow/scan_swap.tcl,Floorplan)
 	$(call stage_inputs,$(RESULTS)/2_2_floorplan_macro.odb,flow/floorplan.tcl flow/pins.tcl flow/regions.tcl,)
 	$(call stage_inputs,$(RESULTS)/2_4_floorplan_pdn.odb,flow/pdn.tcl,)

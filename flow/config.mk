@@ -13,7 +13,12 @@ export PLATFORM    = asap7
 export DESIGN_NAME = psf
 
 export VERILOG_FILES ?= $(addprefix $(PSF_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PSF_ROOT)/design.json))
-export SDC_FILE       = $(FLOW_DIR)/constraints/psf_func.sdc
+export SDC_FILE       = $(FLOW_DIR)/constraints/psf_flow.sdc
+export PSF_FUNC_SDC   = $(FLOW_DIR)/constraints/psf_func.sdc
+
+# ORFS takes the synthesis clock from the first period in SDC_FILE, which
+# sources the functional constraints and names none itself.
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
 
 # Every mode's constraints, the functional mode first
 export PSF_MODE_SDC_FILES = $(FLOW_DIR)/constraints/psf_func.sdc $(FLOW_DIR)/constraints/psf_shift.sdc
@@ -48,9 +53,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(DRIVER_FAST_LIB)
 
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_HIERARCHICAL = 0
-export SYNTH_ARGS         = -noabc
+export SYNTH_ARGS         = -noabc -nordff
 export ADDER_MAP_FILE     =
 export ABC_AREA           = 0
+
+# Register arrays are mapped to flip-flops before the memory pass, so that
+# each word keeps its RTL name. Without -nordff, memory_dff pulled the
+# registered indices of the neighbor offset table into the table's read port
+# and left 15 registers without an RTL partner (run 005).
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_names.tcl
 
 # ----------------------------------------------------------------------------
 # Floorplan

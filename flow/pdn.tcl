@@ -17,7 +17,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # Metal 8 and 9 carry the supply from the top, and the block pins are the
-# metal 9 straps.
+# metal 9 straps. Metal 8 runs at half the metal 9 pitch, shifted so that its
+# last pair lies 6 um below the top row: at the metal 9 pitch the SRAM clock
+# buffers in the top rows of the channels were fed over 9 um of metal 7 and
+# dropped 3.24% (run 005), and 2.13% with this layout.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -25,7 +28,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.80 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 21.60 -offset 4.000
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 0.400 -pitch 10.80 -offset 7.600
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 0.400 -pitch 21.60 -offset 4.000
 
 # The default via arrays between metal 6 and 9 break the cut spacing of V6 to

@@ -252,26 +252,24 @@ close $report
 # Scan enable
 # ----------------------------------------------------------------------------
 
-# buffer_ports skips scan_en because the functional SDC holds it by case
-# analysis, and repair_design skips a held net. The port buffer is added here
-# and the case is lifted while repair_design builds the fanout tree. This
-# runs ahead of the stock repair_design in a session of its own: in the global
-# placement session the resizer keeps its list of drivers from before the
-# stitch and leaves the new nets alone.
+# The flow's constraints leave scan_en free, so buffer_ports has given it an
+# input buffer already. The fanout tree is built here, ahead of the stock
+# repair_design: in the global placement session the resizer keeps its list
+# of drivers from before the stitch and leaves the new nets alone.
 set scan_en_port [$block findBTerm scan_en]
 set scan_en_net  [$scan_en_port getNet]
-set buffer [scan_port_buffer scan_en_buffer [$db findMaster BUFx4_ASAP7_75t_L] $scan_en_port]
-set scan_enable [odb::dbNet_create $block scan_enable]
-foreach iterm [$scan_en_net getITerms] {
-  $iterm disconnect
-  $iterm connect $scan_enable
+if {[llength [$scan_en_net getITerms]] > 1} {
+  set buffer [scan_port_buffer scan_en_buffer [$db findMaster BUFx4_ASAP7_75t_L] $scan_en_port]
+  set scan_enable [odb::dbNet_create $block scan_enable]
+  foreach iterm [$scan_en_net getITerms] {
+    $iterm disconnect
+    $iterm connect $scan_enable
+  }
+  [$buffer findITerm A] connect $scan_en_net
+  [$buffer findITerm Y] connect $scan_enable
 }
-[$buffer findITerm A] connect $scan_en_net
-[$buffer findITerm Y] connect $scan_enable
 
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
 repair_design
-set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement

@@ -35,6 +35,10 @@ puts $target [join $kept "\n"]
 close $target
 
 load_design 6_final.odb psf_views.sdc
+
+# The views are of the functional mode, which holds scan_en low. The flow's
+# constraints leave it free.
+set_case_analysis 0 [get_ports scan_en]
 read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
