@@ -1,6 +1,9 @@
 # ----------------------------------------------------------------------------
-# final_setup.tcl  Metal 8 and 9 resistance for the drop analysis
+# final_setup.tcl  Hold swaps and supply resistance before the final report
 # ----------------------------------------------------------------------------
+
+# Hold swaps
+source [file join [file dirname [info script]] eco_hold.tcl]
 
 # The platform gives M8 and M9 no resistance, which stops the supply
 # analysis of the final report (PSM-0021). The values are those of the
