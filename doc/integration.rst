@@ -105,10 +105,11 @@ After a core reset the import port stays closed until REGION is written.
 
 The port budgets are counted from the mean clock arrival at the macro's
 registers. The top therefore balances its clock to those registers, taking
-the macro's clock insertion delay from the Liberty model. In the first routed
-block at RTL freeze (run 005) the mean insertion delay of ``clk`` was 393 ps
-at SS, 281 ps at TT and 219 ps at FF, with 73 ps of skew at SS, measured on
-the routed database with its extracted parasitics (``make clock-report``).
+the macro's clock insertion delay from the Liberty model. In the signed-off
+block (runs 006 and 007, whose clock trees are the same) the mean insertion
+delay of ``clk`` was 385 ps at SS, 277 ps at TT and 217 ps at FF, with 80 ps
+of skew at SS, measured on the routed database with its extracted
+parasitics (``make clock-report``).
 
 5. Port Budgets
 ===============
@@ -175,8 +176,8 @@ part that the macro's measured drop leaves. The macro's analysis takes
    Figure                       Value
    ===========================  ==================
    SRAM power, each of eight    1.5 mW (estimate)
-   Macro power, workload, TT    69.5 mW (estimate, run 005)
-   Static IR drop, worst rail   3.24% VDD (estimate, run 005, open)
+   Macro power, workload, TT    69.9 mW (estimate, run 007)
+   Static IR drop, worst rail   2.11% VSS, 2.05% VDD (estimate, run 007)
    ===========================  ==================
 
 8. Scan
@@ -191,19 +192,19 @@ synchronizers are not on any chain. The chains are listed below.
    ==========  ===========  =================  ==================  ================
    Chain k     Clock        Input              Output              Length
    ==========  ===========  =================  ==================  ================
-   0 to 6      ``clk``      ``scan_in[k]``     ``scan_out[k]``     893 or 894
+   0 to 6      ``clk``      ``scan_in[k]``     ``scan_out[k]``     891 or 892
    7           ``cfg_clk``  ``scan_in[7]``     ``scan_out[7]``     75
    ==========  ===========  =================  ==================  ================
 
 In the RTL ``scan_out`` is tied low and ``scan_in`` is unread, so the chains
 exist only in the placed and routed netlist. The lengths were counted on the
-routed netlist of run 005 by tracing each chain from its input port to its
+routed netlist of run 007 by tracing each chain from its input port to its
 output port, and a pattern passed intact through every chain in the scan
 shift simulation. Each flip-flop passes the inverted output of the
 one before it, since SDFHx1 has only an inverted output, so a chain of odd
-length inverts and one of even length does not (chains 1 and 5 at this
-commit). The scan shift simulation (``make check-scan-shift``) derives the
-expected polarity of each chain from the netlist.
+length inverts and one of even length does not (chain 3 in run 007). The
+scan shift simulation (``make check-scan-shift``) derives the expected
+polarity of each chain from the netlist.
 
 9. Integrator Requirements
 ==========================
@@ -243,10 +244,10 @@ table lists those figures and the ones still to be measured.
    SRAM power                        Specification figure                Estimate
    Static IR drop                    SRAM power, workload activity       Estimate
    Outline                           53% of synthesized area at 3:2      Fixed at RTL freeze: 189.540 x 126.360 um
-   Cell count                        Synthesis at RTL freeze             47,684 cells; 52,611 placed (run 005)
-   Setup and hold slack              Routed macro                        -2.3 and -7.3 ps in run 005, open
-   Clock insertion delay             Routed macro                        393 ps at SS (run 005)
-   Scan chain lengths                Stitched netlist                    893, 894 and 75 (section 8)
+   Cell count                        Synthesis of the frozen RTL         48,021 cells; 53,468 placed (run 006)
+   Setup and hold slack              Routed macro                        +9.6 and +2.5 ps in run 007
+   Clock insertion delay             Routed macro                        385 ps at SS (run 006)
+   Scan chain lengths                Stitched netlist                    891, 892 and 75 (section 8)
    ================================  ==================================  ======================
 
 The outline was fixed at RTL freeze (commit ``35a5185``) from that

@@ -168,6 +168,13 @@ Pipeline enables, hold among them, act through clock gates. Each is a
 ``psf_clock_gate`` wrapper of an ``ICGx*_ASAP7_75t_*`` cell whose test enable
 is driven by ``scan_en``, so every gated register shifts.
 
+The implementation flow times both modes with one set of constraints, the
+functional one with ``scan_en`` released. There the enable is an input of
+each clock domain, due within that clock's period, so that its fanout tree
+is repaired for slew and capacitance and the test enables of the clock gates
+are timed. Sign-off holds ``scan_en`` at 0 or 1 in the constraints of each
+mode.
+
 4. Units
 ========
 
@@ -603,7 +610,25 @@ channels, ``clk`` at the middle of the north edge and the control pins with
 The standard cell rows have rails on M1 and M2, and straps on M5 to M7 tie
 them into M8 and M9 straps that carry power from the top. The block's supply
 pins are on M9. The SRAMs' M4 supply stripes are joined by M5 straps over
-each macro.
+each macro. The straps are listed below, each entry a pair of one VDD and
+one VSS strap.
+
+.. table:: Power straps
+
+   =====  =========  ==========  ========  ========  ===========
+   Layer  Direction  Width       Spacing   Pitch     Offset
+   =====  =========  ==========  ========  ========  ===========
+   M5     vertical   0.120 um    0.072 um  5.40 um   0.300 um
+   M6     horizontal 0.288 um    0.096 um  5.40 um   0.513 um
+   M7     vertical   0.544 um    0.128 um  10.80 um  2.000 um
+   M8     horizontal 1.600 um    0.400 um  10.80 um  7.600 um
+   M9     vertical   1.600 um    0.400 um  21.60 um  4.000 um
+   =====  =========  ==========  ========  ========  ===========
+
+M8 runs at half the pitch of M9 and is shifted so that its last pair lies
+about 6 um below the top row. The SRAM clock buffers sit in the top rows of
+the channels, beside the SRAM clock pins, and with M8 at the M9 pitch they
+were fed over 9 um of M7.
 
 9.5 Clock trees
 ---------------

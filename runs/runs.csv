@@ -4,3 +4,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,r
 003,35a5185,detailed placement,+19,0,,,,6684,48715,runs/003-filter-split.rst
 004,79d72d5 (RTL) 2615d43 (flow),sign-off (routed),-9.9,-37,-9.1,0,0,7790,52233,runs/004-first-routed.rst
 005,35a5185 (RTL) 29f241d (flow),sign-off (routed),-2.3,-2.3,-7.3,0,0,7396,52611,runs/005-release.rst
+006,35a5185 (RTL) ed2ea42 (flow),sign-off (routed),+9.6,0,-4.4,0,0,7428,53468,runs/006-clean-release.rst
+007,35a5185 (RTL) f920f2e (flow),sign-off (routed),+9.6,0,+2.5,0,0,7428,53468,runs/007-hold-swap.rst
