@@ -33,7 +33,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=partial", "+test=uneven", "+test=backpressure",
                  "+test=reset_core", "+test=reset_start", "+test=reset_config",
-                 "+test=handover", "+test=config", "+test=shapes"]
+                 "+test=handover", "+test=config", "+test=shapes", "+test=merge"]
   },
   "spec": "doc/spec.rst",
   "model": "model/psf_model.py",

@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 import argparse
+import itertools
 import math
 import os
 import random
@@ -32,6 +33,7 @@ HEADER_FIELDS = (
 )
 
 FLAG_CHECK_CYCLES = 1
+FLAG_NO_HOLD = 2
 
 # Cell list of a batch, in list order (position 0 is the home cell)
 CELL_LIST = (
@@ -221,9 +223,10 @@ class OpenCell:
         self.position = position
         self.bank = bank
         self.remaining = reads
+        self.done = 0
 
 
-def run_batch(entries, reading):
+def run_batch(entries, reading, trace=None):
     alternate_take, home_first, newer_first, stream1_takes_first, phase_restart = reading
     untaken = list(entries)
     open_cells = ([], [])
@@ -270,6 +273,8 @@ def run_batch(entries, reading):
         favoured = stream == (1 if stream1_takes_first else 0)
         return mine <= theirs if favoured else mine < theirs
 
+    # The trace gets, for every cycle, the read of each stream as (list
+    # position, reads done before it in that cell), or None.
     cycles = 0
     stalls = 0
     while open_cells[0] or open_cells[1]:
@@ -278,11 +283,14 @@ def run_batch(entries, reading):
         if picks[0] and picks[1] and picks[0].bank == picks[1].bank:
             picks[1] = None
             stalls += 1
+        if trace is not None:
+            trace.append(tuple((cell.position, cell.done) if cell else None for cell in picks))
         for stream in (0, 1):
             cell = picks[stream]
             if cell is None:
                 continue
             cell.remaining -= 1
+            cell.done += 1
             phase[stream] += 1
             if cell.remaining == 0:
                 open_cells[stream].remove(cell)
@@ -341,6 +349,98 @@ def schedule_range(case):
     stalls_min = min(result[1] for result in results.values())
     stalls_max = max(result[1] for result in results.values())
     return cycles_min, cycles_max, stalls_min, stalls_max, results
+
+
+# ----------------------------------------------------------------------------
+# Pair FIFOs and merge
+# ----------------------------------------------------------------------------
+
+LANES = 2
+FILTERS = 2 * HOME_ATOMS
+WAIT_LIMIT = 7
+STATE_LIMIT = 20000
+
+
+def pair_r2(case, memory, home, h, position, n):
+    hx, hy, hz = memory[slot_address(home, h)]
+    offset = CELL_LIST[position]
+    cell = case.region.neighbor(home, offset)
+    nx, ny, nz = memory[slot_address(cell, n)]
+    dx = nx + CELL_EDGE * offset[0] - hx
+    dy = ny + CELL_EDGE * offset[1] - hy
+    dz = nz + CELL_EDGE * offset[2] - hz
+    return dx * dx + dy * dy + dz * dz
+
+
+def fifo_writes(case):
+    """Filters that pass a pair, for every issue cycle of the primary reading.
+
+    Stream s with home register k feeds filter s * HOME_ATOMS + k. Every read
+    reaches its filters after the same latency, so the list is also the
+    order of FIFO writes while nothing holds. A load sweep adds cycles
+    without writes.
+    """
+    memory, counts = case.store()
+    writes = []
+    for home in case.home_cells():
+        count = counts[home]
+        if count == 0:
+            continue
+        writes.extend([frozenset()] * min(HOME_ATOMS, count))
+        for batch in range((count + HOME_ATOMS - 1) // HOME_ATOMS):
+            trace = []
+            run_batch(batch_entries(case, counts, home, batch), PRIMARY_READING, trace)
+            for reads in trace:
+                passed = set()
+                for stream, read in enumerate(reads):
+                    if read is None:
+                        continue
+                    position, done = read
+                    n = done + (batch * HOME_ATOMS + 1 if position == 0 else 0)
+                    for k in range(HOME_ATOMS):
+                        h = batch * HOME_ATOMS + k
+                        if h >= count or (position == 0 and n <= h):
+                            continue
+                        if pair_r2(case, memory, home, h, position, n) <= case.cutoff:
+                            passed.add(stream * HOME_ATOMS + k)
+                writes.append(frozenset(passed))
+    return writes
+
+
+# With both lanes always ready each lane queue sends its record in the cycle
+# after it took it, so both lanes have room in every cycle. The merge serves
+# the full FIFOs first and the others in an order of its own, which is why
+# every order is followed here. A run needs no hold when no order leaves
+# more full FIFOs than lanes, and no FIFO holds records unserved for the
+# WAIT_LIMIT cycles after which the one at the turn would go first. A search
+# that grows past STATE_LIMIT states proves nothing.
+def hold_free(writes):
+    """True when a run with these FIFO writes cannot hold with both lanes ready."""
+    empty = ((0,) * FILTERS, (0,) * FILTERS)
+    states = {empty}
+    cycle = 0
+    while cycle < len(writes) or states != {empty}:
+        written = writes[cycle] if cycle < len(writes) else frozenset()
+        following = set()
+        for held, waited in states:
+            full = [k for k in range(FILTERS) if held[k] == 2]
+            partly = [k for k in range(FILTERS) if held[k] == 1]
+            if len(full) > LANES:
+                return False
+            spare = LANES - len(full)
+            choices = itertools.combinations(partly, spare) if len(partly) > spare else [partly]
+            for chosen in choices:
+                served = set(full) | set(chosen)
+                new_held = tuple(held[k] - (k in served) + (k in written) for k in range(FILTERS))
+                new_waited = tuple(waited[k] + 1 if held[k] and k not in served else 0 for k in range(FILTERS))
+                if max(new_waited) >= WAIT_LIMIT:
+                    return False
+                following.add((new_held, new_waited))
+        if len(following) > STATE_LIMIT:
+            return False
+        states = following
+        cycle += 1
+    return True
 
 
 # ----------------------------------------------------------------------------
@@ -525,6 +625,47 @@ def case_meet():
     return [corner, mixed]
 
 
+# Every atom of a burst in the neighbor cell at +y passes with all four home
+# atoms, which sit on a square around it and fail with each other, so each
+# burst read writes FIFOs 0 to 3. Bursts of two reads in a row leave two of
+# those FIFOs full for one cycle, which the two lanes serve without a hold.
+# The quiet reads between bursts vary, so the bursts meet the merge's turn
+# at different places.
+BURST_GAPS = (3, 4, 5, 6, 7, 8, 3, 5)
+
+
+def case_bursts():
+    rng = random.Random(118)
+    cells = neighbor_cells(DEFAULT_REGION, WORKLOAD_HOME)
+    case = Case("bursts", "Two reads in a row, each passing with four home atoms", DEFAULT_REGION,
+                WORKLOAD_HOME, WORKLOAD_HOME, 6000 * 6000, FLAG_CHECK_CYCLES)
+    middle = CELL_EDGE // 2
+    corners = ((-4500, 0), (4500, 0), (0, -4500), (0, 4500))
+    for atom, (dx, dz) in enumerate(corners):
+        case.beats.append(beat_word(cells[0], atom, (middle + dx, CELL_EDGE - 1000, middle + dz), rng.randrange(1 << 16)))
+
+    # Stream 0 reads the home cell on issues 0, 8 and 16 and the +y cell on
+    # the others, so a burst must not span issue 8 or 16.
+    issues = []
+    issue = 1
+    for gap in BURST_GAPS:
+        while any(issue <= home_issue <= issue + 1 for home_issue in (8, 16)):
+            issue += 1
+        issues += [issue, issue + 1]
+        issue += 2 + gap
+    home_issues = sum(1 for home_issue in (0, 8, 16) if home_issue < issue)
+    for atom in range(issue - home_issues):
+        read = atom + 1 + (atom >= 7) + (atom >= 14)
+        if read in issues:
+            position = (middle + rng.randrange(-200, 201), 500 + rng.randrange(-200, 201), middle + rng.randrange(-200, 201))
+        else:
+            position = (rng.randrange(CELL_EDGE), rng.randrange(20000, CELL_EDGE), rng.randrange(CELL_EDGE))
+        case.beats.append(beat_word(cells[11], atom, position, rng.randrange(1 << 16)))
+    case.add_cell(rng, cells[13], 6, lambda rng, atom: (rng.randrange(20000, CELL_EDGE), rng.randrange(CELL_EDGE), rng.randrange(CELL_EDGE)))
+    rng.shuffle(case.beats)
+    return [case]
+
+
 # ----------------------------------------------------------------------------
 # Pairs at the cutoff
 # ----------------------------------------------------------------------------
@@ -691,6 +832,7 @@ CASE_BUILDERS = (
     case_other_region,
     case_meet,
     case_cutoff_edge,
+    case_bursts,
 )
 
 
@@ -709,6 +851,9 @@ def summarize(case):
     records = pair_records(case)
     cycles_min, cycles_max, stalls_min, stalls_max, results = schedule_range(case)
     cycles, stalls = results[PRIMARY_READING][:2]
+    flags = case.flags
+    if hold_free(fifo_writes(case)):
+        flags |= FLAG_NO_HOLD
     header = {
         "magic": MAGIC,
         "region": case.region.register,
@@ -721,7 +866,7 @@ def summarize(case):
         "cycles_max": cycles_max,
         "stalls_min": stalls_min,
         "stalls_max": stalls_max,
-        "flags": case.flags,
+        "flags": flags,
         "cycles": cycles,
         "stalls": stalls,
     }
@@ -834,6 +979,13 @@ def command_check(arguments):
     entries = [(0, 0, 4), (13, 4, 12)]
     expect("home interleave", run_batch(entries, (False, True, False, False, False)), (16, 0))
 
+    # Two reads in a row that each write FIFOs 0 to 3 leave two of them
+    # full, which the lanes serve together. A third read fills all four.
+    burst = frozenset(range(4))
+    expect("two burst reads need no hold", hold_free([burst, burst]), True)
+    expect("three burst reads hold", hold_free([burst, burst, burst]), False)
+    expect("one FIFO written every cycle needs no hold", hold_free([frozenset([5])] * 20), True)
+
     # Neighbors placed exactly at a cutoff
     for total in (ONE_CELL_SQUARED + 1, 0xB5C3_0000, 0x6A3D_9E53):
         magnitudes = exact_squares(random.Random(total), total)
@@ -860,6 +1012,9 @@ case file (80-bit words, hex addresses):
   @00         header, one word per field of HEADER_FIELDS
   @10         import beats, imp_data[74:0], in import order
   @10+beats   expected pair records, sorted
+
+flags: 1 asks the bench to check the run time, 2 marks a case that cannot
+hold while both lanes stay ready.
 """
 
 

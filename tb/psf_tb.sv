@@ -48,6 +48,7 @@ module psf_tb;
 
   localparam logic [31:0] CASE_MAGIC        = 32'h5053_4643;
   localparam logic [31:0] FLAG_CHECK_CYCLES = 32'h1;
+  localparam logic [31:0] FLAG_NO_HOLD      = 32'h2;
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -267,6 +268,7 @@ module psf_tb;
   bit          burst_on    [2];
   bit          held_valid  [2];
   logic [47:0] held_data   [2];
+  bit          lanes_stopped;
 
   task automatic arm_case();
     expected.delete();
@@ -277,6 +279,7 @@ module psf_tb;
     armed_cycles  = case_cycles;
     armed_stalls  = case_stalls;
     taken = 0;
+    lanes_stopped = 1'b0;
   endtask
 
   task automatic arm_nothing();
@@ -286,6 +289,7 @@ module psf_tb;
     armed_cycles  = 0;
     armed_stalls  = 0;
     taken = 0;
+    lanes_stopped = 1'b0;
   endtask
 
   function automatic int missing_records(input bit report);
@@ -343,6 +347,8 @@ module psf_tb;
       watch_lane(0, lane0_valid, lane0_ready, lane0_data);
       watch_lane(1, lane1_valid, lane1_ready, lane1_data);
     end
+    if (!lane0_ready || !lane1_ready)
+      lanes_stopped = 1'b1;
     lane0_ready <= next_ready(0);
     lane1_ready <= next_ready(1);
   end
@@ -669,7 +675,8 @@ module psf_tb;
                     label, taken, wanted, atoms, missing, extra));
   endtask
 
-  // The schedule is fixed, so the stall count of a run is exact
+  // The schedule is fixed, so the stall count of a run is exact. A case that
+  // the model finds free of holds must not hold while both lanes stay ready.
   task automatic check_counters(input string label);
     logic [31:0] pairs;
     csr_read(PAIR_COUNT, pairs);
@@ -678,6 +685,8 @@ module psf_tb;
     csr_read(STALL_CYCLES, run_stalls);
     csr_read(HOLD_CYCLES, run_holds);
     check(run_stalls == 32'(armed_stalls), $sformatf("%s: STALL_CYCLES %0d, model %0d", label, run_stalls, armed_stalls));
+    if ((armed_flags & FLAG_NO_HOLD) != 0 && !lanes_stopped)
+      check(run_holds == 32'd0, $sformatf("%s: HOLD_CYCLES %0d with both lanes ready, model 0", label, run_holds));
   endtask
 
   task automatic check_cycles(input string label);
@@ -763,6 +772,7 @@ module psf_tb;
     csr_wdata = '0;
     lane0_ready = 1'b1;
     lane1_ready = 1'b1;
+    lanes_stopped = 1'b0;
     fret_in_valid = 1'b0;
     fret_in_data = '0;
     scan_en = 1'b0;
@@ -798,6 +808,7 @@ module psf_tb;
       "handover":     test_handover();
       "config":       test_config();
       "shapes":       test_shapes();
+      "merge":        test_merge();
       default:        fail($sformatf("unknown run +test=%s", test_name));
     endcase
 

@@ -558,3 +558,21 @@ task automatic test_shapes();
     run_case(names[i]);
   end
 endtask
+
+// ============================================================================
+// Merge: full FIFOs first
+// ============================================================================
+
+// Each burst leaves two FIFOs full while both lanes are ready, and serving
+// them together needs no hold. The runs start a few cycles apart, so the
+// bursts meet the merge's turn at other places in each.
+task automatic test_merge();
+  set_lanes(READY_ALWAYS, READY_ALWAYS);
+  configure_case("bursts");
+  import_case(0);
+  check((case_flags & FLAG_NO_HOLD) != 0, "bursts: the model finds that two ready lanes need no hold");
+  for (int run = 0; run < 4; run++) begin
+    repeat (run) @(posedge clk);
+    run_case($sformatf("bursts, run %0d", run));
+  end
+endtask
