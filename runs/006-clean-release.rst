@@ -214,11 +214,16 @@ sign-off; every one passed.
 6. Open
 =======
 
-* Hold at FF, one scan link, -4.4 ps (``signoff/pending``).
+* Hold at FF, one scan link, -4.4 ps. The final report stage gained hold
+  swaps that change no wire (``f920f2e``), and run 007 closed it.
 * The enable tree still reaches routing over the slew limit, so the ECO
   reroutes the block, which costs an hour and moves timing.
-* Three mutants survive the bench: the at-least-three term of the merge's
-  full count (``rtl/psf_merge.sv``, line 38), one carry term of the
-  saturating stall counter (``rtl/psf_csr.sv``, line 52), and the state
-  match of the list build for ``list_first`` (``rtl/psf_sequencer.sv``,
-  line 613).
+* Three mutants survived the bench. The at-least-three term of the merge's
+  full count (``rtl/psf_merge.sv``, line 38) is now caught by the bench run
+  ``merge``, which checks that a case the model finds free of holds raises
+  none while both lanes stay ready. The carry into bit 23 of the saturating
+  stall counter (``rtl/psf_csr.sv``, line 52) needs 2^23 - 1 stall cycles,
+  and one run reads at most 458,240 atoms, so no run reaches it. The state
+  match of the list build for ``list_first`` (``rtl/psf_sequencer.sv``, line
+  613) writes that register only while the list is empty, when no slot
+  reads it, so no output can differ.

@@ -41,14 +41,19 @@ stage (`flow/eco_hold.tcl`), and run 007 ([record](runs/007-hold-swap.rst))
 is the same command on run 006's build folder at that commit: only that
 stage and the steps after it ran again.
 
+Commit bc8f50f added the bench run `merge`. The bench check named below is
+`signoff run signoff/psf.toml --only design,bench,gatesim,coverage,mutants`
+at that commit on the netlists of run 007 (`-D variant` pointing at its
+results); it passed all five checks.
+
 Figures below come from the runs named. CI (`.ci/run` in a fresh clone with
 an empty HOME) passed at ed2ea42: 5 passed, 0 failed.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Testbench, ten runs | BENCH PASS | pass | run 007 sign-off (`bench`) | f920f2e |
-| Coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | run 007 sign-off | f920f2e |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 28 of 30, 19 of 20 (three survivors, listed in run record 006) | run 007 sign-off | f920f2e |
+| Testbench, eleven runs | BENCH PASS | pass, and on the synthesized and routed netlists (`gatesim`, 22 of 22) | bench check on run 007's netlists | bc8f50f |
+| Coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | bench check on run 007's netlists | bc8f50f |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 29 of 30, 19 of 20; the two survivors are shown in run record 006 to be out of reach of any run | bench check on run 007's netlists | bc8f50f |
 | Home cell cycles (workload run) | at most 7,400 | 7,362 (153 hold cycles) | run 007 sign-off | f920f2e |
 | Latency, bank address to FIFO write | at most 11 cycles | 7 to 9 cycles for every filter, on the RTL and on the routed netlist | run 007 own checks | f920f2e |
 | Cells | about 50,000 | 48,021 synthesized; 53,468 placed (sign-off count) | run 006 sign-off | ed2ea42 |
