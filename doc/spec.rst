@@ -719,11 +719,15 @@ and the runs are listed below.
                      above four cutoffs, a slot written twice, REGION rewritten after
                      imports
    ``shapes``        Every region shape
+   ``merge``         Bursts that leave two FIFOs of one group full while both lanes
+                     stay ready, HOLD_CYCLES held at 0
    ================  ==================================================================
 
 Every run also checks the pass-through bus on every cycle, the lanes and the
 import port during resets, and after each run STALL_CYCLES and PAIR_COUNT
-against the model exactly.
+against the model exactly. Where the model finds that two lanes that stay
+ready never need a hold, HOLD_CYCLES must read 0 after a run in which both
+lanes stayed ready.
 
 The workload run prints ``FIGURE home_cell_cycles N`` (core cycles from START
 to the fall of BUSY) and ``FIGURE hold_cycles N`` (from HOLD_CYCLES). It also
