@@ -57,7 +57,7 @@ an empty HOME) passed at ed2ea42: 5 passed, 0 failed.
 | Home cell cycles (workload run) | at most 7,400 | 7,362 (153 hold cycles) | run 007 sign-off | f920f2e |
 | Latency, bank address to FIFO write | at most 11 cycles | 7 to 9 cycles for every filter, on the RTL and on the routed netlist | run 007 own checks | f920f2e |
 | Cells | about 50,000 | 48,021 synthesized; 53,468 placed (sign-off count) | run 006 sign-off | ed2ea42 |
-| Outline | 3:2 at 53% | 189.540 x 126.360 um die, 52.9% starting utilization, 56.5% placed | run 006 | ed2ea42 |
+| Outline | 3:2 at 53% | 189.540 x 126.360 um die, fixed at RTL freeze from 53% of that netlist's area; 56.5% of the core placed | run 006 | ed2ea42 |
 | Setup, every mode and corner | no violation | +9.6 ps worst (func SS) | run 007 sign-off | f920f2e |
 | Hold, every mode and corner | no violation | +2.5 ps worst (func and shift FF) | run 007 sign-off | f920f2e |
 | Filter stage balance | within 80 ps at routed sign-off | 33.1 ps at SS, 33.1 ps at TT, 42.1 ps at FF, on sign-off's routed timing | run 007 own checks | f920f2e |
