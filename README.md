@@ -47,7 +47,8 @@ at that commit on the netlists of run 007 (`-D variant` pointing at its
 results); it passed all five checks.
 
 Figures below come from the runs named. CI (`.ci/run` in a fresh clone with
-an empty HOME) passed at ed2ea42: 5 passed, 0 failed.
+an empty HOME) passed at 48b7353: 5 passed, 0 failed; the commits after it
+change documents only.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
