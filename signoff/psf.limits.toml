@@ -90,3 +90,11 @@ load_ff   = 10
 [[goal]]
 figure = "bench_home_cell_cycles"
 max    = 7400
+
+# Outline, fixed at RTL freeze: 53% starting utilization over a 3:2 rectangle
+# gave a die of 189.540 x 126.360 um
+
+[[goal]]
+figure = "die_area_um2"
+min    = 23949
+max    = 23951
