@@ -153,3 +153,13 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after synthesis and stitched after global placement; the clock gates' test enable follows scan_en"
+
+# -----------------------------------------------------------------------------
+# Committed views
+# -----------------------------------------------------------------------------
+
+# The pin order goes to chip integration with the block and is written again
+# by make handoff from the routed database.
+[[rebuilt]]
+committed = "views/psf_pin_order.csv"
+built     = "build/handoff/psf_pin_order.csv"
