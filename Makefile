@@ -129,7 +129,7 @@ ci-flow: stage-inputs
 bench:
 	signoff run signoff/psf.toml --only design,bench --out build/signoff-bench
 
-# The release: every stage to GDS in one variant with the Liberty and LEF
+# The release: every stage to GDS in one variant with the hand-off
 # views, then sign-off and the block's own checks on its routed database. Every check runs, and the target
 # fails when any of them fails. SIGNOFF_ARGS=--record writes the run's
 # figures to runs/signoff.csv, which later runs are compared with.
@@ -140,6 +140,7 @@ SIGNOFF_CHECKS := check-latency-rtl check-latency-netlist check-stage-balance-si
 signoff: stage-inputs
 	$(ORFS) finish
 	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory handoff
 	mkdir -p build
 	failed=""; \
 	signoff run signoff/psf.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff-$(FLOW_VARIANT).log || failed="signoff"; \
@@ -155,3 +156,4 @@ signoff: stage-inputs
 # ----------------------------------------------------------------------------
 
 include scripts/checks.mk
+include scripts/handoff.mk
