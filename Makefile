@@ -135,7 +135,7 @@ bench:
 # figures to runs/signoff.csv, which later runs are compared with.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := check-latency-rtl check-latency-netlist check-stage-balance-signoff check-slvt \
-                  check-floorplan check-scan-shift check-reset-sim-netlist
+                  check-floorplan check-scan-shift check-reset-sim-netlist check-views
 
 signoff: stage-inputs
 	$(ORFS) finish

@@ -9,7 +9,7 @@ HANDOFF_CORNERS := slow fast
 HANDOFF_MODES   := func shift
 RUN             ?= unrecorded
 
-.PHONY: handoff
+.PHONY: handoff check-views
 
 # ----------------------------------------------------------------------------
 # Hand-off set
@@ -92,3 +92,10 @@ handoff:
 	  echo "separate corners. They list VDD and VSS as input pins without arcs."; \
 	} > $(HANDOFF)/psf_manifest.txt
 	@echo "make handoff: $(HANDOFF) holds $$(ls $(HANDOFF) | wc -l) files of variant $(FLOW_VARIANT)"
+
+# ----------------------------------------------------------------------------
+# View agreement
+# ----------------------------------------------------------------------------
+
+check-views:
+	python3 scripts/check_views.py $(HANDOFF) --config flow/config.mk

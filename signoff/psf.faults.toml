@@ -122,3 +122,19 @@ needs   = ["build/flow/results/asap7/psf/base/6_final.v"]
 build   = "sed -i -E \"s/[(]rst_n[)]/(1'bx)/g\" build/flow/results/asap7/psf/base/6_final.v && grep -q \"(1'bx)\" build/flow/results/asap7/psf/base/6_final.v"
 command = "make -f scripts/checks.mk check-reset-sim-netlist"
 says    = "is X/Z in"
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# One bus bit of the pair lanes is taken out of the abstract.
+[[fault]]
+name    = "views_lef_pin_dropped"
+needs   = ["build/handoff/psf.lef", "build/handoff/psf_slow.lib", "build/handoff/psf_fast.lib",
+           "build/handoff/psf.v", "build/handoff/psf_physical.v", "build/handoff/psf_pin_order.csv"]
+build   = '''
+perl -0pi -e 's/^  PIN lane1_data\[7\]\n.*?^  END lane1_data\[7\]\n//ms' build/handoff/psf.lef
+! grep -q 'PIN lane1_data\[7\]' build/handoff/psf.lef
+'''
+command = "make -f scripts/handoff.mk check-views"
+says    = "lane1_data[7] is in the slow Liberty and not in the LEF"
