@@ -11,42 +11,211 @@ PSF Block: Integration Notes
 
 The ``psf`` macro is the half-shell pair scheduler and distance filter bank
 of one force-pipeline cluster. The chip carries 16 copies, one for each
-cluster. Each copy is the same flat ASAP7 hard macro with N = 4 home atoms,
-clocked at 1.125 GHz, with eight ``fakeram_256x64`` SRAMs inside. Its
-function, ports and registers are given in the PSF Block: Ports and
-Registers, and its structure, floorplan and budgets in the PSF Block:
-Specification.
+cluster. Every copy is the same flat ASAP7 hard macro of 189.540 x 126.360 um
+with eight ``fakeram_256x64`` SRAMs inside, clocked at 1.125 GHz. A 256-bit
+pass-through bus crosses each copy from west to east, so that neighboring
+copies placed side by side connect the bus by abutment.
 
-2. Deliverables
-===============
+Function, ports and registers are given in PSF Block: Ports and Registers,
+and structure, floorplan and budgets in PSF Block: Specification. The figures
+in this document come from run 007, the signed-off build (SIGNOFF PASS),
+and each table names the run it was taken from.
 
-The views below are handed to chip integration. Every view is built by the
-block's Makefile from a clean checkout.
+2. Views
+========
+
+2.1 Contents
+------------
+
+``make handoff`` writes the views below into ``build/handoff/`` from the
+routed database of a release build, with a manifest that names the commit
+and the run. The views are listed by role.
 
 .. table:: Hand-off views
 
-   ===========  ============================================  ==================================
-   View         Content                                       Corner or mode
-   ===========  ============================================  ==================================
-   GDS          Layout of the macro
-   LEF          Outline, pins, blockages and supply pins
-   Netlist      Verilog of the routed macro, scan stitched
-   Liberty      Timing model of the macro                     SS (0.63 V, 100 C) and FF
-   SPEF         Parasitics of the routed macro                RC of each corner
-   SDC          Block constraints                             ``func`` and ``shift``
-   Pin order    Pins of each edge in placed order
-   ===========  ============================================  ==================================
+   ==================  ==================================================  =====================================  ======================
+   View                Content                                             Made by                                Corner or mode
+   ==================  ==================================================  =====================================  ======================
+   Layout              GDS of the macro                                    Final stage of the flow                \-
+   Abstract            LEF with outline, pins and blockages                ``write_abstract_lef``                 \-
+                                                                           ``-bloat_occupied_layers``
+   Netlist             Routed, scan-stitched Verilog without               Final database                         \-
+                       physical-only cells
+   Physical netlist    The same with tap, decap and filler cells           Final database                         \-
+   Liberty, slow       Timing model of the macro                           ``write_timing_model``                 SS, 0.63 V, 100 C,
+                                                                                                                  func
+   Liberty, fast       Timing model of the macro                           ``write_timing_model``                 FF, 0.77 V, 0 C,
+                                                                                                                  func
+   Parasitics          SPEF of the routed macro                            Extraction of the final database       SS and FF
+   Constraints         SDC of each mode, resolved on the routed database   ``write_sdc``                          func and shift
+   Pin order           Every pin with edge, layer, position along the      Committed pin plan                     \-
+                       edge, direction and interface
+   Manifest            Commit and run of the views                         ``make handoff``                       \-
+   ==================  ==================================================  =====================================  ======================
 
-The kit's SRAM is an abstract macro whose layout cell is empty. The macro's
-GDS therefore holds empty ``fakeram_256x64`` cells, and its DRC and LVS are
-clean only to the level of a stock block of the kit.
+ASAP7 has one set of extraction rules, so one SPEF serves both sign-off
+corners. The netlist of run 007 holds 53,468 standard cells and the eight
+SRAMs. The physical netlist adds 3,603 tap cells, 43,182 decap cells and
+32,954 filler cells.
 
-3. Instantiation
+The kit's SRAM is an abstract macro without layout, so the GDS holds empty
+``fakeram_256x64`` cells. Sign-off took the SRAMs as black boxes with their
+LEF pins in DRC and LVS. The kit's behavioral model of the SRAM ORs a write
+into the stored word, and a simulation of the netlists needs a model that
+writes plainly (Specification, section 5.1).
+
+2.2 Timing views
+----------------
+
+The Liberty views are written from the routed database and its SPEF, one
+corner per session, in functional mode with ``scan_en`` held at 0. The final
+constraints are read without their driving cells, the clocks are propagated
+from an ideal edge at the clock pins, and the source latency is zero. Every
+arc is therefore counted from the macro's pin, and the top's own driver and
+wire lie ahead of it. The content of the views is listed below.
+
+.. table:: Liberty views (run 007)
+
+   ==================  ==============================================================
+   Item                Content
+   ==================  ==============================================================
+   Clock pins          Minimum and maximum clock tree path of ``clk`` and
+                       ``cfg_clk`` (section 5.2)
+   Data inputs         One setup and one hold constraint against the pin's clock,
+                       scalar, for an ideal edge at the pin
+   Outputs             One clock-to-output arc, tabulated over 1.44 to 92.16 fF
+   Reset inputs        A setup constraint only, from the bound of one core period
+                       between the pin and the synchronizer
+   ``scan_en``         Capacitance only, no arc
+   ``VDD``, ``VSS``    Plain input pins without capacitance
+   Area                12,931 um\ :sup:`2` of cells, not the outline
+   Not contained       Shift mode, TT, power, transition and capacitance limits
+   ==================  ==============================================================
+
+Each output has one arc, which the top uses for setup and hold alike. It
+lies between the block's early and late arrival with their derates. Of four
+outputs compared at FF and 10 fF, the block's early arrival lay up to 24 ps
+below the arc (``imp_ready``, 307 ps against 331 ps, run 007). A top that
+checks hold with the views therefore applies an early derate to the macro's
+arcs or keeps that much margin.
+
+The two mode constraints hold the clocks, the case analysis of ``scan_en``,
+the port delays and the exceptions as resolved on the routed database. Port
+delays are set against a reference register clock pin at the mean clock
+arrival, as the budgets of section 6 are defined. These constraints serve to
+time the macro with its netlist and SPEF, flat or as a block.
+
+3. Placement and Pins
+=====================
+
+3.1 Outline and orientation
+---------------------------
+
+The macro is placed in R0. The pass-through bus enters on the west edge and
+leaves on the east edge, the import, control, clock, reset and scan pins are
+on the north edge, and the pair lanes are on the south edge. Other
+orientations move these interfaces to other edges and were not analyzed.
+The outline is fixed since RTL freeze and is given below.
+
+.. table:: Outline
+
+   =====================  ========================================
+   Figure                 Value
+   =====================  ========================================
+   Die                    189.540 x 126.360 um (23,950 um\ :sup:`2`)
+   Core                   187.380 x 124.200 um, 1.08 um inside the
+                          outline on every side
+   Site, row              0.054 um, 0.270 um
+   =====================  ========================================
+
+The pins are centered on the kit's routing tracks counted from the macro's
+origin, the M5 pins at x = 0.012 + 0.048 n um and the M6 pins at
+y = 0.016 + 0.064 n um. An origin at a multiple of 0.048 um in x and of
+0.064 um in y puts every pin on the top's tracks.
+
+3.2 Pins
+--------
+
+The pins are grouped by interface below. Positions are pin centers along the
+edge, measured from the west end of the north and south edges and from the
+south end of the west and east edges (abstract of run 007). The pin order
+view lists every pin.
+
+.. table:: Pin groups (run 007)
+
+   ===========================================  ====  =====  =====  ========================
+   Pins                                         Pins  Edge   Layer  Position (um)
+   ===========================================  ====  =====  =====  ========================
+   ``imp_valid``, ``imp_ready``, ``imp_data``   130   North  M5     3.804 to 87.180
+   ``rst_n``, ``clk``, ``scan_en``              3     North  M5     90.972, 94.764, 98.556
+   ``scan_in[6:0]``                             7     North  M5     102.348 to 109.932
+   ``scan_out[6:0]``                            7     North  M5     111.852 to 119.388
+   ``cfg_clk``, ``cfg_rst_n``                   2     North  M5     125.100, 125.868
+   ``csr_*``                                    73    North  M5     126.636 to 181.980
+   ``scan_in[7]``, ``scan_out[7]``              2     North  M5     183.852, 185.772
+   ``lane0_*``                                  50    South  M5     49.260 to 92.892
+   ``lane1_*``                                  50    South  M5     96.684 to 140.268
+   ``fret_in_valid``, ``fret_in_data``          257   West   M6     83.088 to 124.368
+   ``fret_out_valid``, ``fret_out_data``        257   East   M6     83.088 to 124.368
+   ===========================================  ====  =====  =====  ========================
+
+Each group starts with its valid and ready pins and continues with the data
+bits in ascending order. The M5 pins are 0.024 um wide and the M6 pins
+0.032 um high, and both reach 0.240 um into the macro. The pass-through
+pins stand 0.128 or 0.192 um apart, on every second or third M6 track.
+
+3.3 Abutment
+------------
+
+``fret_in_valid`` and each ``fret_in_data[k]`` lie at exactly the height of
+``fret_out_valid`` and ``fret_out_data[k]``, for all 257 pairs (abstract of
+run 007). Two copies placed in R0 at the same y, the west edge of one on the
+east edge of the other, therefore connect the bus by the abutting M6 pins
+with no wire at the top. The timing of that connection is given in
+section 7.
+
+The width of 189.540 um is a whole number of sites but not of the 0.048 um
+M5 track pitch. In a row of abutted copies only every fourth copy has its
+north and south pins on the top's M5 tracks, and the others are offset by
+0.036, 0.024 and 0.012 um. The top's router must reach those pins off the
+track grid.
+
+3.4 Blockages and halo
+----------------------
+
+The abstract turns every layer that the block uses into a blockage of the
+whole outline. The layers are listed below (abstract of run 007).
+
+.. table:: Layers of the abstract
+
+   ==============================  ==============================================
+   Layers                          Content
+   ==============================  ==============================================
+   M1 to M9                        Blocked over the whole outline
+   LVTN, LVTP, SLVTN, SLVTP        Blocked over the whole outline
+   M5                              224 pins on the north edge, 100 on the south
+   M6                              257 pins on each of the west and east edges
+   M9                              ``VDD`` and ``VSS``, nine straps each
+   Pad                             Free
+   ==============================  ==============================================
+
+The top therefore routes no signal and runs no supply strap over the macro
+on any metal layer, M8 and M9 included. The supply reaches the M9 pins from
+the Pad layer through V9 (section 8).
+
+The block keeps its cells, rails and supply straps at least 1.057 um inside
+its outline, while its signal wires run to within 0.05 um of it (wire
+centers, run 007). Since the blockage covers the outline, the top's router
+keeps its own spacing to those wires. The block needs no placement halo
+beyond its outline, and top cells may stand against any edge. The top keeps
+the M5 tracks in front of the north and south pins free for their escapes,
+and keeps the west and east edges clear where copies abut. The edges have
+not been checked by DRC against top cells or another copy (section 11.2).
+
+4. Instantiation
 ================
 
-The macro is placed in R0, so that the pass-through enters from the west and
-leaves to the east, the import and control ports face north and the pair
-lanes face south. It has no parameters. A copy is instantiated as follows.
+The macro has no parameters. A copy is instantiated as follows.
 
 .. code-block:: systemverilog
 
@@ -79,147 +248,284 @@ lanes face south. It has no parameters. A copy is instantiated as follows.
      .scan_out       (scan_out)
    );
 
-Every output is driven from a register inside the macro.
+Every output is driven from a register inside the macro, and no path runs
+from an input to an output without one.
 
-4. Clocks and Resets
+5. Clocks and Resets
 ====================
+
+5.1 Requirements
+----------------
 
 The clocks and resets must meet the requirements below.
 
 .. table:: Clock and reset requirements
 
-   ==============  ===================================================================
-   Signal          Requirement
-   ==============  ===================================================================
-   ``clk``         888.8 ps (1.125 GHz), running during reset
-   ``cfg_clk``     5.0 ns (200 MHz), asynchronous to ``clk``, running during reset
-   ``rst_n``       Active low, asynchronous, at least four ``clk`` cycles
-   ``cfg_rst_n``   Active low, asynchronous, at least four ``cfg_clk`` cycles
-   ==============  ===================================================================
+   =====================  ===================================================================
+   Signal                 Requirement
+   =====================  ===================================================================
+   ``clk``                888.8 ps (1.125 GHz), running during reset
+   ``cfg_clk``            5.0 ns (200 MHz), asynchronous to ``clk``, running during reset
+   Both, shift mode       10.0 ns (100 MHz)
+   Both, uncertainty      Jitter and margin within 27 ps for setup and 8 ps for hold
+   ``rst_n``              Active low, asynchronous, at least four ``clk`` cycles
+   ``cfg_rst_n``          Active low, asynchronous, at least four ``cfg_clk`` cycles
+   =====================  ===================================================================
 
-Each reset is synchronized inside the macro and takes effect two to three
-cycles of its own clock after it is asserted. Both resets must be asserted at
-power-up with both clocks running. Either reset may then be asserted alone at
-any time, and what each does is listed in Ports and Registers, section 9.
-After a core reset the import port stays closed until REGION is written.
+Both clocks are timed with a 50% duty cycle. Each reset is synchronized in
+its own domain and takes effect two to three cycles of its clock after it is
+asserted. Both resets must be asserted at power-up with both clocks running.
+Either reset may then be asserted alone at any time, and what each does is
+listed in Ports and Registers, section 9. After a core reset the import port
+stays closed until REGION is written.
 
-The port budgets are counted from the mean clock arrival at the macro's
-registers. The top therefore balances its clock to those registers, taking
-the macro's clock insertion delay from the Liberty model. In the signed-off
-block (runs 006 and 007, whose clock trees are the same) the mean insertion
-delay of ``clk`` was 385 ps at SS, 277 ps at TT and 217 ps at FF, with 80 ps
-of skew at SS, measured on the routed database with its extracted
-parasitics (``make clock-report``).
+The Liberty views give each reset input a setup constraint against its
+clock, which stems from the block's bound from the pin to the synchronizer.
+The top treats both resets as asynchronous and may leave these checks out.
 
-5. Port Budgets
+5.2 Insertion delay and skew
+----------------------------
+
+The port budgets of section 6 are counted from the mean clock arrival at the
+macro's registers, so the top balances its clock to that mean. The table
+gives the arrival at the registers counted from an ideal edge at the
+macro's clock pin, as the Liberty views count it. Each arrival is the
+midpoint of early and late arrival at a register clock pin, measured on the
+run 007 database with its SPEF by the method of ``make clock-report`` and
+the constraints of the Liberty views.
+
+.. table:: Clock arrival at the registers from the clock pin (ps, run 007)
+
+   ===========  ======  =========  =====  =====  =====  =====  ==================  ================
+   Clock        Corner  Registers  Min    Mean   Max    Skew   Port registers,     Mean with port
+                                                               farthest from mean  driver
+   ===========  ======  =========  =====  =====  =====  =====  ==================  ================
+   ``clk``      SS      6,240      256.0  288.3  336.0  80.0   +23.8               385.1
+   ``clk``      TT      6,240      189.0  218.6  264.1  75.1   +22.6               276.7
+   ``clk``      FF      6,240      151.5  178.9  222.1  70.6   +22.5               217.1
+   ``cfg_clk``  SS      77         81.5   84.5   93.1   11.6   -2.9                184.0
+   ``cfg_clk``  TT      77         65.7   68.3   75.3   9.6    +2.6                127.1
+   ``cfg_clk``  FF      77         56.3   58.9   65.0   8.7    +2.6                96.9
+   ===========  ======  =========  =====  =====  =====  =====  ==================  ================
+
+The last column is the same measurement with the flow constraints, which
+drive each clock pin from a ``BUFx2_ASAP7_75t_R``, and matches the figures
+of the run records. The difference, 97 ps at SS, 58 ps at TT and 38 ps at
+FF for ``clk`` and up to 100 ps for ``cfg_clk``, is that driver's delay,
+which the top replaces with its own. The Liberty views carry the range of
+the arrivals as the clock tree path of each clock pin, ``clk`` from 250 to
+352 ps at SS and from 149 to 229 ps at FF, ``cfg_clk`` from 79 to 95 ps at
+SS and from 55 to 66 ps at FF (rising edge, run 007).
+
+The top takes the mean as the insertion delay of the macro's ``clk`` pin when
+it builds its tree, so that the macro's registers see the clock together
+with the top's registers. The macro's port registers lie within 24 ps of
+that mean (limit 44 ps), and its internal skew is covered by its own timing.
+The ``cfg_clk`` tree drives 77 registers at the north-east corner and needs
+balancing only for the control port, whose budget is 2.0 ns.
+
+6. Port Budgets
 ===============
 
-Each budget below is the part of the period that the top may use outside the
-macro, counted from the mean clock arrival at the macro's port registers.
-Every port is constrained with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF
-load, and port registers see the clock within 44 ps of the mean arrival.
+Each budget is the part of the period that the top may use outside the
+macro, counted from the mean clock arrival at the macro's registers
+(section 5.2). The macro was timed with a ``BUFx2_ASAP7_75t_R`` driving every
+input and a 10 fF load on every output. The budgets are listed below.
 
 .. table:: Port budgets
 
-   =========================  ==========  =============  ============  ============
-   Ports                      Clock       Input delay    Output delay  Edge, layer
-   =========================  ==========  =============  ============  ============
-   ``imp_*``                  clk         0 to 356 ps    0 to 356 ps   North, M5
-   ``lane0_*``, ``lane1_*``   clk         0 to 400 ps    0 to 400 ps   South, M5
-   ``fret_in_*``              clk         0 to 489 ps                  West, M6
-   ``fret_out_*``             clk                        0 to 489 ps   East, M6
-   ``csr_*``                  cfg_clk     0 to 2.0 ns    0 to 2.0 ns   North, M5
-   All ports in shift mode    both        0 to 3.0 ns    0 to 3.0 ns
-   =========================  ==========  =============  ============  ============
+   ===========================================  ==========  ===================  ===================
+   Ports                                        Clock       Input delay          Output delay
+   ===========================================  ==========  ===================  ===================
+   ``imp_valid``, ``imp_data``, ``imp_ready``   clk         0 to 356 ps          0 to 356 ps
+   ``lane0_*``, ``lane1_*``                     clk         0 to 400 ps          0 to 400 ps
+   ``fret_in_*``                                clk         0 to 489 ps
+   ``fret_out_*``                               clk                              0 to 489 ps
+   ``csr_*``                                    cfg_clk     0 to 2.0 ns          0 to 2.0 ns
+   ``scan_in``, ``scan_out``, chains 0 to 6     clk         no traffic in func   no traffic in func
+   ``scan_in[7]``, ``scan_out[7]``              cfg_clk     no traffic in func   no traffic in func
+   All data and scan ports, shift mode          both        0 to 3.0 ns          0 to 3.0 ns
+   ===========================================  ==========  ===================  ===================
 
-The reset inputs are asynchronous and carry no budget beyond one core period
-to the synchronizers. ``clk``, ``cfg_clk`` and the scan ports are on the
-north edge on M5.
+The lower bound of 0 means that hold inside the macro is met with no delay
+outside it. The top's clock skew between its own register and the macro's
+mean arrival counts into the budget. In functional mode the scan ports carry
+no traffic and are bounded inside the macro to one core period. The reset
+inputs are asynchronous (section 5.1), and ``scan_en`` is held at 0 in
+functional mode.
 
-6. Pass-Through Bus
+7. Pass-Through Bus
 ===================
 
 ``fret_out_valid`` and ``fret_out_data`` repeat ``fret_in_valid`` and
-``fret_in_data`` two ``clk`` cycles later. Stage 1 sits at the west edge and
-stage 2 at the east edge, and the bus carries no logic. The pins are spread
-on M6 over the height of the north band, 44.2 um of rows.
+``fret_in_data`` two ``clk`` cycles later. Stage 1 sits at the west edge
+and stage 2 at the east edge (``u_fret.stage1_*`` and ``u_fret.out_*`` in the
+netlist), and the bus carries no logic. It has no reset and keeps forwarding
+through a core reset and a configuration reset. Its outputs are unknown for
+the first two cycles after ``clk`` starts. It has no ready signal, so the
+receiver must take every valid word.
 
-The bus has no reset and keeps forwarding through a core reset and through a
-configuration reset. Its outputs are unknown for the first two cycles after
-``clk`` starts. It has no ready signal, so the receiver must take every valid
-word.
+Between copies that do not abut, the path from the sending register to
+``fret_in_*`` must fit within 489 ps, including that register's
+clock-to-output delay and the clock skew between the two. The path from
+``fret_out_*`` to the capturing register must fit within 489 ps in the same
+way, including its setup.
 
-The top-level path from the neighbor's launching register to ``fret_in_*``
-must fit within 489 ps, including that register's clock-to-output delay and
-the clock skew between the two. The path from ``fret_out_*`` to the
-capturing register must fit within 489 ps in the same way, including its
-setup. A direct connection between two copies is not covered by these
-budgets and must be timed at the top.
+Between abutted copies the path runs from stage 2 of one copy to stage 1 of
+the next, inside the two macros, and is timed at the top with the Liberty
+views. Its margins in the views of run 007 are given below, for both clock
+pins at the same arrival and before the top's uncertainty, derate and skew.
+The receiving pins load 0.85 to 4.2 fF, so the setup row reads the output
+arc at 4.2 fF and the hold row at 1.44 fF, the lowest load of its table.
 
-7. Power
+.. table:: Abutted pass-through, margins from the Liberty views (run 007)
+
+   =====  ======  ====================================  ==============================  ========
+   Check  Corner  Sending copy                          Receiving copy                  Margin
+   =====  ======  ====================================  ==============================  ========
+   Setup  SS      Clock to ``fret_out``, latest bit,    Setup of ``fret_in``, worst     567.1 ps
+                  414.5 ps                              bit, -92.8 ps
+   Hold   FF      Clock to ``fret_out``, earliest bit,  Hold of ``fret_in``, worst      84.5 ps
+                  230.9 ps                              bit, 146.4 ps
+   =====  ======  ====================================  ==============================  ========
+
+The worst bits of the two copies are combined, so each margin is a lower
+bound for any single bit. The hold margin is reduced by the top's hold
+uncertainty and by its early derate on the output arc (section 2.2). The
+block's own early arrival at ``fret_out_data[0]`` lies 17.5 ps below that
+arc at FF and 10 fF (run 007). What remains is the skew by which the
+receiving copy's ``clk`` pin may lag the sending copy's.
+
+8. Power
 ========
 
-The supply pins ``VDD`` and ``VSS`` are on M9. The top brings power on M8
-and M9 over the macro, and the macro's grid continues down from M7 to the
-M1 and M2 rails.
+8.1 Supply pins and feed points
+-------------------------------
+
+``VDD`` and ``VSS`` are on M9, nine straps each, 1.6 um wide at a pitch of
+21.6 um and running from y = 1.071 um to y = 125.289 um. The VDD straps are
+centered at x = 7.08 + 21.6 n um and the VSS straps at x = 5.08 + 21.6 n um
+(n = 0 to 8). The block's grid continues on M8 to M5 down to the M1 and M2
+rails (Specification, section 9.4).
+
+The drop analysis of sign-off feeds the straps at the points below, each an
+ideal source of 1.6 x 1.6 um on M9. They stand for bumps of 16 um on every
+second strap of each rail in rows 50 um apart, each bump feeding its strap
+at three points 6 um apart.
+
+.. table:: Feed points of the drop analysis (um from the macro's origin)
+
+   =====  ====================================  ============================================  ======
+   Rail   Strap centers fed (x)                 Feed points along each strap (y)              Points
+   =====  ====================================  ============================================  ======
+   VDD    7.08, 50.28, 93.48, 136.68, 179.88    6.5, 12.5, 18.5, 56.5, 62.5, 68.5, 106.5,     45
+                                                112.5, 118.5
+   VSS    26.68, 69.88, 113.08, 156.28          6.5, 12.5, 18.5, 56.5, 62.5, 68.5, 106.5,     36
+                                                112.5, 118.5
+   =====  ====================================  ============================================  ======
+
+The top must feed each rail at these points, or at more of them, from the
+Pad layer through V9. The drop figures below hold only for that feed.
+
+8.2 Drop budget
+---------------
 
 The static IR-drop limit of 3% of the supply on each rail covers the whole
-path from the chip supply to the cells. The macro's drop below its M9 pins
-adds to the drop of the chip grid above them, so the 3% is shared between
-the two levels. The top must hold the drop at the macro's pins to the
-part that the macro's measured drop leaves. The macro's analysis takes
-1.5 mW for each SRAM and the cell activity of the workload run.
+path from the chip supply to the cells. The macro's drop below its feed
+points adds to the drop of the chip's supply network above them, so the 3%
+is shared between the two. The analysis is static at TT (0.70 V) with the
+cell activity of the workload run and 1.5 mW added for each SRAM. The split
+is given below.
 
-.. table:: Power figures
+.. table:: IR-drop budget at TT (run 007, estimate)
 
-   ===========================  ==================
-   Figure                       Value
-   ===========================  ==================
-   SRAM power, each of eight    1.5 mW (estimate)
-   Macro power, workload, TT    69.9 mW (estimate, run 007)
-   Static IR drop, worst rail   2.11% VSS, 2.05% VDD (estimate, run 007)
-   ===========================  ==================
+   ==============================  ===================  ===================
+   Figure                          VDD                  VSS
+   ==============================  ===================  ===================
+   Limit, chip supply to cells     3% (21.0 mV)         3% (21.0 mV)
+   Macro, feed points to cells     2.05% (14.3 mV)      2.11% (14.8 mV)
+   Left for the chip network       0.95% (6.7 mV)       0.89% (6.2 mV)
+   ==============================  ===================  ===================
 
-8. Scan
+The worst point on both rails is the clock buffer beside the clock pin of
+SRAM bank 3, at x = 75.5 um near the north edge (run 007). The power behind
+these figures is listed below.
+
+.. table:: Power at TT, workload run (run 007, estimate)
+
+   ===============================  ===================================================
+   Figure                           Value
+   ===============================  ===================================================
+   Macro                            69.9 mW, about 100 mA at 0.70 V
+   SRAMs, all eight                 37.4 mW, of which 25.4 mW from the typical view and
+                                    1.5 mW for each SRAM from the specification
+   ===============================  ===================================================
+
+9. Scan
 =======
 
-The macro has full scan with eight chains. Shift runs at 100 MHz on both
-clocks with ``scan_en`` high, which also opens every clock gate. The reset
-synchronizers are not on any chain. The chains are listed below.
+The macro has full scan with eight chains. Every flip-flop is on a chain
+except the four of the two reset synchronizers. The chains traced on the
+routed netlist of run 007 are listed below.
 
-.. table:: Scan chains
+.. table:: Scan chains (run 007)
 
-   ==========  ===========  =================  ==================  ================
-   Chain k     Clock        Input              Output              Length
-   ==========  ===========  =================  ==================  ================
-   0 to 6      ``clk``      ``scan_in[k]``     ``scan_out[k]``     891 or 892
-   7           ``cfg_clk``  ``scan_in[7]``     ``scan_out[7]``     75
-   ==========  ===========  =================  ==================  ================
+   ==========  ===========  ================  =================  =======  ================
+   Chain k     Clock        Input             Output             Length   Output inverted
+   ==========  ===========  ================  =================  =======  ================
+   0, 1, 2     ``clk``      ``scan_in[k]``    ``scan_out[k]``    891      yes
+   3           ``clk``      ``scan_in[3]``    ``scan_out[3]``    892      no
+   4, 5, 6     ``clk``      ``scan_in[k]``    ``scan_out[k]``    891      yes
+   7           ``cfg_clk``  ``scan_in[7]``    ``scan_out[7]``    75       yes
+   ==========  ===========  ================  =================  =======  ================
 
-In the RTL ``scan_out`` is tied low and ``scan_in`` is unread, so the chains
-exist only in the placed and routed netlist. The lengths were counted on the
-routed netlist of run 007 by tracing each chain from its input port to its
-output port, and a pattern passed intact through every chain in the scan
-shift simulation. Each flip-flop passes the inverted output of the
-one before it, since SDFHx1 has only an inverted output, so a chain of odd
-length inverts and one of even length does not (chain 3 in run 007). The
-scan shift simulation (``make check-scan-shift``) derives the expected
-polarity of each chain from the netlist.
+The scan flip-flops (``SDFHx1`` and ``SDFHx2``) have only an inverted
+output, and each one passes it to the next scan input. A chain of odd length therefore returns
+its pattern inverted, and one of even length does not. A pattern shifted
+through every chain of the routed netlist came out intact in the scan shift
+simulation (run 007).
 
-9. Integrator Requirements
-==========================
+Shift follows the steps below, as simulated and constrained.
+
+1. ``rst_n`` and ``cfg_rst_n`` are held high.
+2. ``scan_en`` is set to 1 while both clocks are stopped, which also opens
+   every clock gate.
+3. ``clk`` and ``cfg_clk`` run at 10 ns. ``scan_in`` arrives within 3.0 ns
+   after the mean clock arrival of its chain's clock, and ``scan_out`` is
+   valid from 3.0 ns before the next arrival. A full load takes 892 cycles
+   (8.92 us).
+4. ``scan_en`` returns to 0 while both clocks are stopped, and the capture
+   pulses run in functional mode, whose timing covers the functional
+   periods and any longer ones.
+
+In functional mode ``scan_out[k]`` follows the last flip-flop of chain k and
+toggles, but carries no function. In the RTL ``scan_out`` is tied low and
+``scan_in`` is unread, so the chains exist only in the netlists. Sign-off
+compared the netlists with the RTL with ``scan_en`` held at 0.
+
+10. Integrator Requirements
+===========================
 
 The macro relies on the top for the following.
 
-* ``scan_en`` is held at 0 in functional mode.
+* The macro is placed in R0, with its origin on the M5 and M6 track grids
+  where the abutment allows (section 3.3), and nothing is routed over it on
+  M1 to M9.
+* Each supply rail is fed at the points of section 8.1 or more, and the
+  chip network keeps its own drop within the part that section 8.2 leaves
+  to it.
+* The clock reaches the macro's registers at the mean arrival of
+  section 5.2, balanced with the top's registers that face the macro.
+* ``scan_en`` is held at 0 in functional mode and changes only while both
+  clocks are stopped.
 * The control master follows the four-phase handshake of Ports and
   Registers, section 5.1. It holds ``csr_req``, ``csr_we``, ``csr_addr`` and
-  ``csr_wdata`` stable until ``csr_ack`` rises and starts a new request only
-  once ``csr_ack`` is low. It never repeats a request after a reset of
+  ``csr_wdata`` stable until ``csr_ack`` rises, starts a new request only
+  once ``csr_ack`` is low, and never repeats a request after a reset of
   either side.
 * REGION is written after every core reset and before the imports of a
   region shape.
-* Before START, every cell is filled from slot 0 without gaps, in any order.
+* Before START every cell is filled from slot 0 without gaps, in any order.
   Between steps CLEAR or REGION is written before the next step's atoms.
 * The cutoff is changed by writing CUTOFF_LO and then CUTOFF_HI.
 * The pair lane receivers follow the valid and ready rule, and the receiver
@@ -227,29 +533,61 @@ The macro relies on the top for the following.
 * Both clocks run during reset, and each reset lasts at least four cycles of
   its own clock.
 
-10. Estimates and Open Figures
-==============================
+11. Estimates, Limits and Open Items
+====================================
+
+11.1 Estimates
+--------------
 
 The kit has a typical view only for the SRAM. It is used at every corner
 with a 10% derate, and every figure that rests on it is an estimate. The
-table lists those figures and the ones still to be measured.
+estimates are listed below.
 
-.. table:: Figure status
+.. table:: Estimates (run 007)
 
-   ================================  ==================================  ======================
-   Figure                            Rests on                            Status
-   ================================  ==================================  ======================
-   SRAM clock-to-output and setup    Typical SRAM view, 10% derate       Estimate
-   Slack of SRAM read and write      Typical SRAM view, 10% derate       Estimate
-   SRAM power                        Specification figure                Estimate
-   Static IR drop                    SRAM power, workload activity       Estimate
-   Outline                           53% of synthesized area at 3:2      Fixed at RTL freeze: 189.540 x 126.360 um
-   Cell count                        Synthesis of the frozen RTL         48,021 cells; 53,468 placed (run 006)
-   Setup and hold slack              Routed macro                        +9.6 and +2.5 ps in run 007
-   Clock insertion delay             Routed macro                        385 ps at SS (run 006)
-   Scan chain lengths                Stitched netlist                    891, 892 and 75 (section 8)
-   ================================  ==================================  ======================
+   ====================================  =================================================  ==========================
+   Figure                                Rests on                                           Value
+   ====================================  =================================================  ==========================
+   SRAM clock to output and setup        Typical SRAM view, 10% derate                      218 ps and 50 ps before
+                                                                                            the derate
+   Slack of paths into and out of the    Typical SRAM view, 10% derate                      Within the macro's setup
+   SRAMs                                                                                    and hold slack below
+   Power                                 Typical SRAM view, 1.5 mW for each SRAM,           69.9 mW
+                                         workload activity without cell delays
+   Static IR drop                        That power and ideal feed points                   2.05% VDD, 2.11% VSS
+   ====================================  =================================================  ==========================
 
-The outline was fixed at RTL freeze (commit ``35a5185``) from that
-netlist's synthesized area, and the figures of this document follow the
-recorded runs.
+The activity comes from a simulation without cell delays, so glitch power is
+left out. The port arcs of the Liberty views end at registers and pass
+through no SRAM.
+
+11.2 Limits and open items
+--------------------------
+
+The macro's worst slacks are +9.6 ps for setup (func, SS) and +2.5 ps for
+hold (func and shift, FF) in run 007. The following limits and open items
+remain.
+
+* Hold at FF has little to spare. A flat top may read the macro's hold a
+  few ps worse than the block alone, so the top should check these paths
+  with the netlist and SPEF.
+* The Liberty views cover only the functional mode at SS and FF, with one
+  arc per output for setup and hold, scalar input constraints, and no power
+  or limits (section 2.2). Shift-mode timing at the top uses the netlist,
+  the SPEF and the shift constraints.
+* The abstract blocks M8 and M9 over the whole outline, so the chip's grid
+  cannot cross the macro on those layers and feeds it from the Pad layer.
+* In a row of abutted copies three copies in four have their north and south
+  pins off the M5 track grid (section 3.3). The outline is fixed since RTL
+  freeze.
+* No DRC has been run across the shared edge of two abutted copies or
+  between the macro and top cells, and the abutted pass-through has been
+  timed only from the Liberty views (section 7).
+* DRC of run 007 ran on 50 of the 247 windows of the die and did not judge
+  34,141 markers in 18 rules that stock blocks also break. LVS traced the
+  GDS's metal to the cells' pins and extracted no device, because the kit
+  has no LVS deck.
+* The SRAM simulation model is not among the views (section 2.1).
+* The drop analysis is static. Dynamic drop has not been analyzed.
+* No test patterns or fault coverage figures have been made for the scan
+  chains.
