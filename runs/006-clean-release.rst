@@ -222,8 +222,11 @@ sign-off; every one passed.
   full count (``rtl/psf_merge.sv``, line 38) is now caught by the bench run
   ``merge``, which checks that a case the model finds free of holds raises
   none while both lanes stay ready. The carry into bit 23 of the saturating
-  stall counter (``rtl/psf_csr.sv``, line 52) needs 2^23 - 1 stall cycles,
-  and one run reads at most 458,240 atoms, so no run reaches it. The state
+  stall counter (``rtl/psf_csr.sv``, line 52) needs 2^23 - 1 stall cycles.
+  A run stalls for as long as a lane keeps its ready low, so a run could
+  reach the carry, but it would have to simulate more than 8.4 million core
+  cycles, which lies beyond the bench's time budget, since the mutants check
+  runs the bench once for every mutant. The state
   match of the list build for ``list_first`` (``rtl/psf_sequencer.sv``, line
   613) writes that register only while the list is empty, when no slot
   reads it, so no output can differ.
