@@ -41,7 +41,7 @@ model = ["model/fakeram_256x64.v"]
 # -----------------------------------------------------------------------------
 
 # Bumps of 16 um sit on every second M9 strap of their rail (43.2 um apart)
-# in rows 50 um apart, the VSS columns 21.6 um east of the VDD columns. Each
+# in rows 50 um apart, the VSS columns 19.6 um east of the VDD columns. Each
 # bump feeds its strap at three points 6 um apart.
 [power]
 sources.VDD = [
