@@ -43,6 +43,6 @@ read_spef $::env(RESULTS_DIR)/6_final.spef
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner $::env(RESULTS_DIR)/psf_$corner.lib
+write_timing_model -scene $corner -library_name psf_$corner -cell_name psf $::env(RESULTS_DIR)/psf_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/psf.lef
 puts "Views: psf_$corner.lib and psf.lef from 6_final.odb, $dropped driving cells left out"

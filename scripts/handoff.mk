@@ -88,8 +88,8 @@ handoff:
 	  echo "The constraints were resolved with that arc condition removed from a"; \
 	  echo "copy of the model, as in sign-off, and shift mode needs the same copy."; \
 	  echo ""; \
-	  echo "Both timing models name their library psf, so they are read into"; \
-	  echo "separate corners. They list VDD and VSS as input pins without arcs."; \
+	  echo "The timing models name their libraries psf_slow and psf_fast and their"; \
+	  echo "cell psf. They list VDD and VSS as input pins without arcs."; \
 	} > $(HANDOFF)/psf_manifest.txt
 	@echo "make handoff: $(HANDOFF) holds $$(ls $(HANDOFF) | wc -l) files of variant $(FLOW_VARIANT)"
 
