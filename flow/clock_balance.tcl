@@ -5,19 +5,35 @@
 # The tree builder balances the 89 gated branches against each other and
 # against the free tree only coarsely, and their mean arrivals spread over
 # about 60 ps while each branch holds within 10 ps. Every branch is therefore
-# moved as a whole: a buffer ahead of its clock gate, or ahead of the leaf
-# buffer on the free tree, for each round in which its mean arrival lies more
-# than the tolerance below the target. The target is a high percentile of the
-# branch means before the first round, so that no branch has to be made
-# faster. A buffer adds about 20 ps, so the tolerance is half of that.
+# moved as a whole: a buffer ahead of its clock gate, ahead of the leaf
+# buffer on the free tree, or ahead of registers on an inner tree buffer, for
+# each round in which its mean arrival lies more than the tolerance below the
+# target. The target is a high percentile of the branch means before the
+# first round, so that no branch has to be made faster. A buffer adds about
+# 20 ps, so the tolerance is half of that.
 
 set balance_buffer    BUFx4_ASAP7_75t_L
 set balance_tolerance 10.0
 set balance_rounds    4
 set balance_share     0.85
 
+# Clock net that feeds further tree buffers or clock gates
+proc inner_clock_net {net} {
+  foreach iterm [$net getITerms] {
+    set name [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isOutputSignal] && ([string match BUF* $name] || [string match ICG* $name])} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Pin that feeds a register's branch: the CLK pin of the nearest clock gate
-# upstream, or the input of the leaf buffer that drives it
+# upstream, or the input of the leaf buffer that drives it. Registers on an
+# inner buffer form a branch of their own, named after their net, and are
+# delayed at their own clock pins. A buffer ahead of the inner buffer would
+# delay every leaf below it too, which put 42 registers two buffers late in
+# run 007.
 proc branch_head {inst} {
   set net [[$inst findITerm CLK] getNet]
   set leaf ""
@@ -35,7 +51,7 @@ proc branch_head {inst} {
     }
     if {![string match BUF* $master]} break
     if {$leaf eq ""} {
-      set leaf "[$driver getName]/A"
+      set leaf [expr {[inner_clock_net $net] ? "net:[$net getName]" : "[$driver getName]/A"}]
     }
     set net [[$driver findITerm A] getNet]
   }
@@ -72,12 +88,28 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
   if {![dict size $early]} break
 
   dict for {head mean} $early {
-    set pin [get_pins $head]
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation]
-    set name [string map {/ _ . _ [ _ ] _ \\ {}} $head]
-    insert_buffer -buffer_cell $balance_buffer -load_pins $pin \
+    if {[string match net:* $head]} {
+      set pins {}
+      foreach iterm [[$block findNet [string range $head 4 end]] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {![$iterm isOutputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+          lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+      }
+    } else {
+      set pins [get_pins $head]
+    }
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] pin_x pin_y
+      set x [expr {$x + $pin_x / double([llength $pins])}]
+      set y [expr {$y + $pin_y / double([llength $pins])}]
+    }
+    set name [string map {/ _ . _ [ _ ] _ : _ \\ {}} $head]
+    insert_buffer -buffer_cell $balance_buffer -load_pins $pins \
       -buffer_name clock_balance_${round}_$name -net_name clock_balance_${round}_$name \
-      -location [lmap value $location {expr {$value / double([$block getDbUnitsPerMicron])}}]
+      -location [lmap value [list $x $y] {expr {$value / double([$block getDbUnitsPerMicron])}}]
     incr added
   }
   estimate_parasitics -placement

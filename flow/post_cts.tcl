@@ -11,12 +11,17 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 
 # Leaf nets of the core clock that no clock gate feeds: a tree buffer drives
-# them, and the path back from it to the clk port holds buffers only.
+# them and no further buffer, and the path back from it to the clk port holds
+# buffers only. The tree builder also hangs single registers on inner buffers
+# of its H-tree. An SRAM fed beside one of those sat a buffer above the
+# registers in run 007.
 proc ungated_clock_leaf {net} {
   set driver NULL
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
+    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return NULL
     }
   }
   if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
