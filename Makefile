@@ -52,7 +52,7 @@ stage-inputs:
 	$(call stage_inputs,$(RESULTS)/2_2_floorplan_macro.odb,flow/floorplan.tcl flow/pins.tcl flow/regions.tcl,)
 	$(call stage_inputs,$(RESULTS)/2_4_floorplan_pdn.odb,flow/pdn.tcl,)
 	$(call stage_inputs,$(RESULTS)/3_1_place_gp_skip_io.odb,/dev/null,Placement)
-	$(call stage_inputs,$(RESULTS)/3_4_place_resized.odb,flow/scan_stitch.tcl,)
+	$(call stage_inputs,$(RESULTS)/3_4_place_resized.odb,flow/scan_stitch.tcl flow/scan_enable.tcl,)
 	$(call stage_inputs,$(RESULTS)/4_1_cts.odb,flow/cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/corner_slack.tcl,Timing repair|Clock tree)
 	$(call stage_inputs,$(RESULTS)/5_1_grt.odb,flow/route_setup.tcl flow/route_check.tcl,Routing)
 	$(call stage_inputs,$(RESULTS)/5_3_fillcell.odb,flow/eco.tcl flow/corner_slack.tcl,Engineering change)

@@ -170,10 +170,35 @@ is driven by ``scan_en``, so every gated register shifts.
 
 The implementation flow times both modes with one set of constraints, the
 functional one with ``scan_en`` released. There the enable is an input of
-each clock domain, due within that clock's period, so that its fanout tree
-is repaired for slew and capacitance and the test enables of the clock gates
-are timed. Sign-off holds ``scan_en`` at 0 or 1 in the constraints of each
-mode.
+each clock domain, due within that clock's period, so that the test enables
+of the clock gates are timed and shift paths get hold repair. Sign-off holds
+``scan_en`` at 0 or 1 in the constraints of each mode.
+
+The enable reaches about 6,400 pins (every ``SE`` pin of the scan
+flip-flops and the clock gates). Its tree is built after the chains are
+stitched, along the floorplan of section 9.2, in the levels below.
+
+.. table:: Scan enable tree
+
+   ===========  ==========================================================  ==========================
+   Level        Placement                                                   Fanout
+   ===========  ==========================================================  ==========================
+   Input        ``scan_en`` input buffer at the north edge                  the spine buffer
+   Spine        center of the four trunks                                   4 trunks
+   Trunk        west and east halves of the SRAM band and of the logic      3 to 6 branches
+   Branch       each pass-through column, each SRAM pair with its channel,  up to 12, with extra
+                west and east halves of the middle band and of each         levels where needed
+                filter row
+   Leaf         mean of its pins                                            up to 24 pins within 20 um
+   ===========  ==========================================================  ==========================
+
+Every driver of the tree is then sized until no pin sees more than 160 ps at
+SS on placement estimates, half the 320 ps limit of the enable pins. In run
+006 the stock repair had left the enable at 80% of the limit on global-route
+estimates (256 ps), and the routed wire came out up to 30% slower (331.8
+ps), so a target for placement estimates must leave more than that 30% of
+room: at 160 ps, a routed net could be twice as slow as its estimate and
+still meet the limit.
 
 4. Units
 ========

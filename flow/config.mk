@@ -102,9 +102,11 @@ export PRE_RESIZE_TCL         = $(FLOW_DIR)/scan_stitch.tcl
 # ----------------------------------------------------------------------------
 
 # Run 004 lost 10 ps of setup from global route to the extracted layout, so
-# setup is repaired with that much to spare.
+# setup is repaired with that much to spare. Hold lost 6.4 ps from global
+# route to the routed block in run 006, and a block's hold reads 4 to 6 ps
+# worse in flat timing at the top than alone, so hold keeps 15 ps.
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 15
 export TNS_END_PERCENT    = 100
 
 # Routed slews came out up to 35% above the global route estimate, so slew is

@@ -266,6 +266,9 @@ proc buffer_master {inst} {
 proc port_buffers {inst side} {
   set found {}
   set iterm [$inst findITerm [expr {$side eq "in" ? "D" : "QN"}]]
+  if {$iterm eq "NULL"} {
+    return $found
+  }
   for {set depth 0} {$depth < 16} {incr depth} {
     set net [$iterm getNet]
     if {$net eq "NULL" || [llength [$net getBTerms]]} break

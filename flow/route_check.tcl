@@ -16,3 +16,10 @@ foreach report [glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt] {
 }
 
 corner_slack "global route"
+
+# Scan enable tree
+set enable_slew 0.0
+foreach pin [get_pins {*/SE scan_enable_*/A}] {
+  set enable_slew [expr {max($enable_slew, [get_property $pin slew_max])}]
+}
+puts [format "Scan enable: worst slew %.1f ps at global route" $enable_slew]

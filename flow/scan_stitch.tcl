@@ -252,22 +252,7 @@ close $report
 # Scan enable
 # ----------------------------------------------------------------------------
 
-# The flow's constraints leave scan_en free, so buffer_ports has given it an
-# input buffer already. The fanout tree is built here, ahead of the stock
-# repair_design: in the global placement session the resizer keeps its list
-# of drivers from before the stitch and leaves the new nets alone.
-set scan_en_port [$block findBTerm scan_en]
-set scan_en_net  [$scan_en_port getNet]
-if {[llength [$scan_en_net getITerms]] > 1} {
-  set buffer [scan_port_buffer scan_en_buffer [$db findMaster BUFx4_ASAP7_75t_L] $scan_en_port]
-  set scan_enable [odb::dbNet_create $block scan_enable]
-  foreach iterm [$scan_en_net getITerms] {
-    $iterm disconnect
-    $iterm connect $scan_enable
-  }
-  [$buffer findITerm A] connect $scan_en_net
-  [$buffer findITerm Y] connect $scan_enable
-}
+source [file join [file dirname [info script]] scan_enable.tcl]
 
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
