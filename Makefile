@@ -55,8 +55,8 @@ stage-inputs:
 	$(call stage_inputs,$(RESULTS)/3_4_place_resized.odb,flow/scan_stitch.tcl flow/scan_enable.tcl,)
 	$(call stage_inputs,$(RESULTS)/4_1_cts.odb,flow/cts.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/corner_slack.tcl,Timing repair|Clock tree)
 	$(call stage_inputs,$(RESULTS)/5_1_grt.odb,flow/route_setup.tcl flow/route_check.tcl,Routing)
-	$(call stage_inputs,$(RESULTS)/5_3_fillcell.odb,flow/eco.tcl flow/corner_slack.tcl,Engineering change)
-	$(call stage_inputs,$(FLOW_WORK)/logs/asap7/psf/$(FLOW_VARIANT)/6_report.log,flow/final_setup.tcl flow/eco_hold.tcl flow/corner_slack.tcl flow/final_report.tcl,Finish)
+	$(call stage_inputs,$(RESULTS)/5_3_fillcell.odb,flow/eco.tcl flow/extract.tcl flow/corner_slack.tcl,Engineering change)
+	$(call stage_inputs,$(FLOW_WORK)/logs/asap7/psf/$(FLOW_VARIANT)/6_report.log,flow/final_setup.tcl flow/eco_hold.tcl flow/extract.tcl flow/corner_slack.tcl flow/final_report.tcl,Finish)
 
 # ----------------------------------------------------------------------------
 # Flow

@@ -8,6 +8,7 @@
 # routed connections, so every wire stays as it is.
 
 source [file join [file dirname [info script]] corner_slack.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 # Delay cells of the same width as each buffer. Their input pin and the
 # vertical bar of their output pin contain those of the buffer.
@@ -23,23 +24,7 @@ set_propagated_clock [all_clocks]
 # Extraction
 # ----------------------------------------------------------------------------
 
-# As in eco.tcl, a second OpenROAD process extracts a scratch copy, since
-# extract_parasitics drops the router's patches from the database it runs on.
-set stem $::env(RESULTS_DIR)/6_hold
-write_db $stem.odb
-set script [open $stem.extract.tcl w]
-puts $script [join [list \
-  [list read_db $stem.odb] \
-  [list define_process_corner -ext_model_index 0 X] \
-  [list extract_parasitics -ext_model_file $::env(RCX_RULES)] \
-  [list write_spef $stem.spef]] "\n"]
-close $script
-set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
-exec openroad -exit -no_init -no_splash -threads $threads $stem.extract.tcl >@ stdout 2>@ stderr
-file delete $stem.odb
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $stem.spef
-}
+extract_block $::env(RESULTS_DIR)/6_hold
 corner_slack "filled, extracted"
 
 set misses [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1]
