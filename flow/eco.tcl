@@ -490,10 +490,11 @@ proc eco_overlaps {box x0 y0 x1 y1} {
   expr {$x0 < $bx1 && $bx0 < $x1 && $y0 < $by1 && $by0 < $y1}
 }
 
-# Bounding box of the changed nets' guides, widened by the margin
-proc eco_region {nets margin} {
-  set box {}
+# Bounding box of each changed net's guides, widened by the margin
+proc eco_regions {nets margin} {
+  set regions [dict create]
   foreach net $nets {
+    set box {}
     foreach guide [$net getGuides] {
       set rect [$guide getBox]
       set edges [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
@@ -504,14 +505,34 @@ proc eco_region {nets margin} {
       set box [list [expr {min([lindex $box 0], [lindex $edges 0])}] [expr {min([lindex $box 1], [lindex $edges 1])}] \
                     [expr {max([lindex $box 2], [lindex $edges 2])}] [expr {max([lindex $box 3], [lindex $edges 3])}]]
     }
+    if {![llength $box]} continue
+    lassign $box x0 y0 x1 y1
+    dict set regions $net [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
   }
-  lassign $box x0 y0 x1 y1
-  list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]
+  return $regions
+}
+
+# Tiles of 5 um that the regions cover, to find the nets near them quickly
+proc eco_tiles {x0 y0 x1 y1} {
+  set size 5000
+  set tiles {}
+  for {set x [expr {int(floor(double($x0) / $size))}]} {$x <= int(floor(double($x1) / $size))} {incr x} {
+    for {set y [expr {int(floor(double($y0) / $size))}]} {$y <= int(floor(double($y1) / $size))} {incr y} {
+      lappend tiles $x,$y
+    }
+  }
+  return $tiles
 }
 
 # Every unchanged net is held: guides and wire set aside, pins disconnected,
-# special wires near the region
-proc eco_hold {block touched region} {
+# special wires where its guides come near a changed net
+proc eco_hold {block touched regions} {
+  set covered [dict create]
+  foreach box [dict values $regions] {
+    foreach tile [eco_tiles {*}$box] {
+      dict set covered $tile 1
+    }
+  }
   set held [dict create]
   set obstacles 0
   foreach net [$block getNets] {
@@ -522,15 +543,18 @@ proc eco_hold {block touched region} {
     $net clearGuides
     set wire [$net getWire]
     if {$wire ne "NULL"} {
-      set near 0
+      set near [expr {![llength $guides]}]
       foreach guide $guides {
         set rect [lindex $guide 2]
-        if {[eco_overlaps $region [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]} {
-          set near 1
-          break
+        foreach tile [eco_tiles [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {
+          if {[dict exists $covered $tile]} {
+            set near 1
+            break
+          }
         }
+        if {$near} break
       }
-      if {$near || ![llength $guides]} {
+      if {$near} {
         set swire [odb::dbSWire_create $net ROUTED]
         foreach shape [eco_shapes $wire] {
           if {[llength $shape] == 3} {
@@ -601,22 +625,22 @@ for {set attempt 1} {1} {incr attempt} {
       odb::dbWire_destroy $wire
     }
   }
-  set region [eco_region [dict values $touched] $eco_margin]
-  lassign [eco_hold $block $touched $region] held obstacles
-  eco_note [format "step 2: %d unchanged nets held, %d of them as obstacles in (%.1f %.1f) (%.1f %.1f)" \
-    [dict size $held] $obstacles {*}[lmap value $region {expr {double($value) / $dbu}}]]
+  set regions [eco_regions [dict values $touched] $eco_margin]
+  lassign [eco_hold $block $touched $regions] held obstacles
+  eco_note "step 2: [dict size $held] unchanged nets held, $obstacles of them as obstacles near the changed nets"
 
   set log_size [expr {$stage_log ne "" && [file exists $stage_log] ? [file size $stage_log] : -1}]
   set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
 
-  # Every new shape must lie in the region whose obstacles the router saw.
+  # Every new shape must lie in its net's region, whose obstacles the router
+  # saw.
   set outside 0
-  dict for {name net} $touched {
+  dict for {net box} $regions {
     if {[$net getWire] eq "NULL"} continue
+    lassign $box rx0 ry0 rx1 ry1
     foreach shape [eco_shapes [$net getWire]] {
       if {[llength $shape] == 3} continue
       lassign $shape layer x0 y0 x1 y1
-      lassign $region rx0 ry0 rx1 ry1
       if {$x0 < $rx0 || $y0 < $ry0 || $x1 > $rx1 || $y1 > $ry1} {
         incr outside
       }
