@@ -61,7 +61,10 @@ proc enable_buffer {name master loads} {
   set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  # The net takes a name of its own: in SPEF a net's nodes are net:index and
+  # an instance's pins instance:pin, so a net named as an instance loses its
+  # nodes when the extraction is read back (STA-1652).
+  set net [odb::dbNet_create $block ${name}_net]
   [$inst findITerm Y] connect $net
 
   set groups {}
