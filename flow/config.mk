@@ -109,9 +109,11 @@ export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 15
 export TNS_END_PERCENT    = 100
 
-# Routed slews came out up to 35% above the global route estimate, so slew is
-# repaired to 80% of the limit.
-export SLEW_MARGIN        = 20
+# Routed slews came out up to 35% above the global route estimate (run 005,
+# scan enable), and a pass-through net repaired to 80% of the limit at
+# global route reached 320.4 ps against 320 when routed (first build of run
+# 008). Slew is repaired to 70% of the limit, which leaves room for 40%.
+export SLEW_MARGIN        = 30
 
 # ----------------------------------------------------------------------------
 # Clock tree
