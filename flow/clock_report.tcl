@@ -74,6 +74,99 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
 }
 
 # ----------------------------------------------------------------------------
+# Sinks by class
+# ----------------------------------------------------------------------------
+
+# Leaf buffer and class of a register's clock pin: "gated" with a clock gate
+# on the way back to the port, "pass-through" for the force-return stages,
+# "port" for other registers on port paths, "free" for the rest.
+proc sink_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set leaf ""
+  set gated 0
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL"} break
+    if {$leaf eq ""} {
+      set leaf [$driver getName]
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      set gated 1
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match INV* $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      break
+    }
+  }
+  return [list $leaf $gated]
+}
+
+proc sink_class {cell gated port_registers} {
+  if {[string match u_fret.* $cell]} {
+    return pass-through
+  }
+  if {[dict exists $port_registers $cell]} {
+    return port
+  }
+  return [expr {$gated ? "gated" : "free"}]
+}
+
+# Arrival range of each class of sinks, and the leaves whose registers come
+# earliest and latest against the mean
+proc sink_classes {flops macros port_registers mean} {
+  set classes [dict create]
+  set leaves  [dict create]
+  foreach entry $flops {
+    lassign $entry name arrival - inst
+    set cell [string range $name 0 [expr {[string last / $name] - 1}]]
+    lassign [sink_leaf $inst] leaf gated
+    dict lappend classes [sink_class $cell $gated $port_registers] $arrival
+    dict lappend leaves $leaf $arrival
+  }
+  foreach entry $macros {
+    dict lappend classes SRAM [lindex $entry 1]
+  }
+  say ""
+  say "Sinks of clk by class, arrivals against the mean of all registers"
+  say [format "  %-13s %6s %9s %9s %9s" class count "min ps" "mean ps" "max ps"]
+  foreach class {free gated port pass-through SRAM} {
+    if {![dict exists $classes $class]} continue
+    set arrivals [dict get $classes $class]
+    say [format "  %-13s %6d %+9.1f %+9.1f %+9.1f" $class [llength $arrivals] \
+      [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+  }
+  set rows {}
+  dict for {leaf arrivals} $leaves {
+    lappend rows [list $leaf [llength $arrivals] \
+      [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}] \
+      [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
+  }
+  set rows [lsort -real -index 2 $rows]
+  say ""
+  say "Leaves of clk with the earliest and latest registers (mean, min and max against the mean)"
+  set count [llength $rows]
+  set indices {}
+  for {set index 0} {$index < $count} {incr index} {
+    if {$index < 5 || $index >= $count - 5} {
+      lappend indices $index
+    }
+  }
+  foreach index $indices {
+    lassign [lindex $rows $index] leaf sinks leaf_mean leaf_low leaf_high
+    say [format "  %-40s %5d sinks %+8.1f %+8.1f %+8.1f ps" $leaf $sinks $leaf_mean $leaf_low $leaf_high]
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Arrivals
 # ----------------------------------------------------------------------------
 
@@ -95,8 +188,9 @@ foreach clock [all_clocks] {
   foreach pin [all_registers -clock $clock -clock_pins] {
     set early [get_property $pin arrival_min_rise]
     set late  [get_property $pin arrival_max_rise]
-    set entry [list [get_full_name $pin] [expr {($early + $late) / 2.0}] [get_property $pin slew_max]]
-    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set entry [list [get_full_name $pin] [expr {($early + $late) / 2.0}] [get_property $pin slew_max] $inst]
+    if {[[$inst getMaster] isBlock]} {
       lappend macros $entry
     } else {
       lappend flops $entry
@@ -138,6 +232,9 @@ foreach clock [all_clocks] {
   }
   if {$worst_port ne ""} {
     say "         farthest port register from the mean: $worst_port"
+  }
+  if {$clock_name eq "clk"} {
+    sink_classes $flops $macros $port_registers $mean
   }
 }
 close $report
