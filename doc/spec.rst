@@ -666,6 +666,28 @@ west, east and south edges are balanced against the interior. ``cfg_clk``
 drives a separate small tree in the north-east corner for the configuration
 side of the crossing and scan chain 7.
 
+The tree is built in three steps:
+
+1. The tree builder clusters the registers and clock gates under BUFx12
+   leaves, with the SRAM clock pins held off it and clock wires modelled on
+   M5.
+2. Each SRAM clock pin is then hung on the nearest leaf net of the free tree
+   (no clock gate ahead of it) whose driver feeds no further tree buffer, so
+   that the SRAM is clocked at the depth of the registers that drive its
+   address and data.
+3. Branches are balanced as wholes: a gated branch by buffers ahead of its
+   clock gate, a leaf by buffers ahead of its leaf buffer, and registers that
+   the builder hangs directly on an inner buffer of its H-tree by buffers at
+   their own clock pins, in rounds of about 20 ps at SS until the branch's
+   mean arrival lies within 10 ps of a target at the 85th percentile of the
+   branch means.
+
+A buffer put ahead of an inner H-tree buffer would delay every leaf below it
+too. In run 007 that placed 42 registers two buffers late and fed one SRAM
+a stage above its registers; the third rule of step 3 and the leaf rule of
+step 2 remove both (placement estimates: register skew at SS from 70.3 to
+46.2 ps).
+
 10. Budgets
 ===========
 
