@@ -131,6 +131,11 @@ export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_setup.tcl
+
+# Routing took 7.9 ps of setup from global route in run 009, which left a
+# filter's stage 2 at 2.2 ps and the stage balance spread over 80.7 ps
+# against 80. The repair at global route keeps 20 ps.
+export ROUTE_SETUP_SLACK_MARGIN = 20
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_check.tcl
 
 # ----------------------------------------------------------------------------
