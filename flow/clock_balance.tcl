@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# clock_balance.tcl  Delay ahead of early clock gates and leaves
+# clock_balance.tcl  Delay ahead of early branches, stronger late gates
 # ----------------------------------------------------------------------------
 
 # The tree builder balances the 89 gated branches against each other and
@@ -16,6 +16,13 @@ set balance_buffer    BUFx4_ASAP7_75t_L
 set balance_tolerance 10.0
 set balance_rounds    4
 set balance_share     0.85
+
+# A gated branch that arrives more than the tolerance after the target gets
+# a stronger clock gate, one size a round, unless a balance buffer already
+# stands ahead of it. The replay gate of u_store, an
+# ICGx1 on a long wire ahead of a three-level tree, left its registers up to
+# 70 ps after the mean at SS in run 009.
+set balance_gates {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L}
 
 # Clock net that feeds further tree buffers or clock gates
 proc inner_clock_net {net} {
@@ -76,6 +83,7 @@ proc branch_arrivals {clock} {
 
 set block [ord::get_db_block]
 set added 0
+set buffered [dict create]
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   set means  [branch_arrivals clk]
   set sorted [lsort -real [dict values $means]]
@@ -83,9 +91,27 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     set target [lindex $sorted [expr {int($balance_share * ([llength $sorted] - 1))}]]
   }
   set early  [dict filter $means script {head mean} {expr {$mean < $target - $balance_tolerance}}]
-  puts [format "Clock balance round %d: %d branches, means %.1f to %.1f ps, target %.1f ps, %d early" \
-    $round [dict size $means] [lindex $sorted 0] [lindex $sorted end] $target [dict size $early]]
-  if {![dict size $early]} break
+  set late   [dict filter $means script {head mean} {expr {$mean > $target + $balance_tolerance}}]
+  puts [format "Clock balance round %d: %d branches, means %.1f to %.1f ps, target %.1f ps, %d early, %d late" \
+    $round [dict size $means] [lindex $sorted 0] [lindex $sorted end] $target [dict size $early] [dict size $late]]
+
+  set upsized 0
+  dict for {head mean} $late {
+    if {[string match net:* $head] || [dict exists $buffered $head]} continue
+    set gate   [$block findInst [file dirname $head]]
+    set master [[$gate getMaster] getName]
+    set index  [lsearch -exact $balance_gates $master]
+    if {$index < 0 || $index == [llength $balance_gates] - 1} continue
+    set stronger [lindex $balance_gates [expr {$index + 1}]]
+    replace_cell [get_cells [$gate getName]] [lindex [get_lib_cells */$stronger] 0]
+    puts [format "Clock balance: %s from %s to %s, branch %.1f ps after the target" \
+      [$gate getName] $master $stronger [expr {$mean - $target}]]
+    incr upsized
+  }
+  if {![dict size $early] && !$upsized} break
+  if {$upsized} {
+    estimate_parasitics -placement
+  }
 
   dict for {head mean} $early {
     if {[string match net:* $head]} {
@@ -110,6 +136,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
     insert_buffer -buffer_cell $balance_buffer -load_pins $pins \
       -buffer_name clock_balance_${round}_$name -net_name clock_balance_${round}_$name \
       -location [lmap value [list $x $y] {expr {$value / double([$block getDbUnitsPerMicron])}}]
+    dict set buffered $head 1
     incr added
   }
   estimate_parasitics -placement
