@@ -57,17 +57,26 @@ switch $parasitics {
 # Registers on port paths
 # ----------------------------------------------------------------------------
 
+# The scan ports are left out, since the port-register rule holds in
+# functional mode.
 set data_inputs {}
 foreach port [all_inputs] {
-  if {[get_full_name $port] ni {clk cfg_clk rst_n cfg_rst_n scan_en}} {
+  set name [get_full_name $port]
+  if {$name ni {clk cfg_clk rst_n cfg_rst_n scan_en} && ![string match scan_in* $name]} {
     lappend data_inputs $port
+  }
+}
+set data_outputs {}
+foreach port [all_outputs] {
+  if {![string match scan_out* [get_full_name $port]]} {
+    lappend data_outputs $port
   }
 }
 set port_registers [dict create]
 foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
   dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
 }
-foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+foreach pin [get_fanin -to $data_outputs -startpoints_only -flat] {
   if {[get_property $pin direction] eq "input"} {
     dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
   }
