@@ -6,3 +6,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,r
 005,35a5185 (RTL) 29f241d (flow),sign-off (routed),-2.3,-2.3,-7.3,0,0,7396,52611,runs/005-release.rst
 006,35a5185 (RTL) ed2ea42 (flow),sign-off (routed),+9.6,0,-4.4,0,0,7428,53468,runs/006-clean-release.rst
 007,35a5185 (RTL) f920f2e (flow),sign-off (routed),+9.6,0,+2.5,0,0,7428,53468,runs/007-hold-swap.rst
+008,35a5185 (RTL) e587626 (flow),sign-off (routed),+8.4,0,+10.0,0,0,7446,53618,runs/008-first-clean-build.rst
+009,35a5185 (RTL) e83e12a (flow),sign-off (routed),+2.2,0,+6.2,0,0,7484,53926,runs/009-closure-record.rst
