@@ -680,13 +680,17 @@ The tree is built in three steps:
    the builder hangs directly on an inner buffer of its H-tree by buffers at
    their own clock pins, in rounds of about 20 ps at SS until the branch's
    mean arrival lies within 10 ps of a target at the 85th percentile of the
-   branch means.
+   branch means. A gated branch that arrives more than 10 ps after the
+   target, with no balance buffer ahead of it, gets the next size of clock
+   gate in each round, up to ``ICGx3``.
 
 A buffer put ahead of an inner H-tree buffer would delay every leaf below it
 too. In run 007 that placed 42 registers two buffers late and fed one SRAM
 a stage above its registers; the third rule of step 3 and the leaf rule of
 step 2 remove both (placement estimates: register skew at SS from 70.3 to
-46.2 ps).
+46.2 ps). In run 009 the replay gate of ``u_store``, an ``ICGx1`` on a long
+wire, set the routed skew of 94.4 ps at SS alone; at ``ICGx3`` the clock
+tree stage put the register skew at 48.7 ps instead of 68.2 ps.
 
 10. Budgets
 ===========
