@@ -49,8 +49,8 @@ proc eco_misses {} {
   set setup Inf
   set hold  Inf
   foreach corner $::env(CORNERS) {
-    set setup [expr {min($setup, [sta::worst_slack -scene $corner -max])}]
-    set hold  [expr {min($hold,  [sta::worst_slack -scene $corner -min])}]
+    set setup [expr {min($setup, [corner_worst $corner max])}]
+    set hold  [expr {min($hold,  [corner_worst $corner min])}]
   }
   return [dict create setup $setup hold $hold \
     slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]]
