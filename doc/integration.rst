@@ -19,7 +19,10 @@ copies placed side by side connect the bus by abutment.
 Function, ports and registers are given in PSF Block: Ports and Registers,
 and structure, floorplan and budgets in PSF Block: Specification. The figures
 in this document come from run 007, the signed-off build (SIGNOFF PASS),
-and each table names the run it was taken from.
+and each table names the run it was taken from. Every figure that depends on
+a build is printed, by section and table, by
+``python3 scripts/integration_figures.py BUILD`` from the build folder's
+flow results, hand-off views and sign-off report.
 
 2. Views
 ========
@@ -71,8 +74,12 @@ The Liberty views are written from the routed database and its SPEF, one
 corner per session, in functional mode with ``scan_en`` held at 0. The final
 constraints are read without their driving cells, the clocks are propagated
 from an ideal edge at the clock pins, and the source latency is zero. Every
-arc is therefore counted from the macro's pin, and the top's own driver and
-wire lie ahead of it. The content of the views is listed below.
+arc is therefore counted from an ideal edge at the macro's pin, and the top's
+own driver and wire lie ahead of it. The top times its driver's delay
+itself, but the slower edge that the driver gives reaches the macro's first
+cells, and the views do not carry that, since their constraints and clock
+tree paths are scalar (section 5.2). The content of the views is listed
+below.
 
 .. table:: Liberty views (run 007)
 
@@ -177,8 +184,12 @@ section 7.
 The width of 189.540 um is a whole number of sites but not of the 0.048 um
 M5 track pitch. In a row of abutted copies only every fourth copy has its
 north and south pins on the top's M5 tracks, and the others are offset by
-0.036, 0.024 and 0.012 um. The top's router must reach those pins off the
-track grid.
+0.036, 0.024 and 0.012 um. A top that abuts copies must therefore let its
+router reach the north and south pins off the M5 track grid, and must check
+the pin escapes of those copies by DRC, since the block's own checks did not
+cover them. A row pitch of a whole number of tracks, 189.552 um, would keep
+every copy on the grid but part the abutting M6 pins by 0.012 um, so the bus
+would no longer connect without wires. The outline is fixed since RTL freeze.
 
 3.4 Blockages and halo
 ----------------------
@@ -310,12 +321,14 @@ the constraints of the Liberty views.
 
 The last column is the same measurement with the flow constraints, which
 drive each clock pin from a ``BUFx2_ASAP7_75t_R``, and matches the figures
-of the run records. The difference, 97 ps at SS, 58 ps at TT and 38 ps at
-FF for ``clk`` and up to 100 ps for ``cfg_clk``, is that driver's delay,
-which the top replaces with its own. The Liberty views carry the range of
-the arrivals as the clock tree path of each clock pin, ``clk`` from 250 to
-352 ps at SS and from 149 to 229 ps at FF, ``cfg_clk`` from 79 to 95 ps at
-SS and from 55 to 66 ps at FF (rising edge, run 007).
+of the run records. The difference, 97 ps at SS, 58 ps at TT and 38 ps at FF
+for ``clk`` and up to 100 ps for ``cfg_clk``, is mostly that driver's delay,
+which the top replaces with its own. The rest is the later arrival through
+the tree behind the driver's slower edge, which the views leave out. The
+Liberty views carry the range of the arrivals as the clock tree path of each
+clock pin, ``clk`` from 250 to 352 ps at SS and from 149 to 229 ps at FF,
+``cfg_clk`` from 79 to 95 ps at SS and from 55 to 66 ps at FF (rising edge,
+run 007).
 
 The top takes the mean as the insertion delay of the macro's ``clk`` pin when
 it builds its tree, so that the macro's registers see the clock together
@@ -358,12 +371,16 @@ functional mode.
 ===================
 
 ``fret_out_valid`` and ``fret_out_data`` repeat ``fret_in_valid`` and
-``fret_in_data`` two ``clk`` cycles later. Stage 1 sits at the west edge
-and stage 2 at the east edge (``u_fret.stage1_*`` and ``u_fret.out_*`` in the
-netlist), and the bus carries no logic. It has no reset and keeps forwarding
-through a core reset and a configuration reset. Its outputs are unknown for
-the first two cycles after ``clk`` starts. It has no ready signal, so the
-receiver must take every valid word.
+``fret_in_data`` two ``clk`` cycles later. Stage 1 sits at the west edge and
+stage 2 at the east edge, and the bus carries no logic. The specification
+and the RTL name the stage 2 registers ``stage2_valid`` and ``stage2_data``,
+but synthesis names a flip-flop after the output it drives. The netlists
+therefore hold them as ``u_fret.out_valid`` and ``u_fret.out_data[k]``,
+beside ``u_fret.stage1_valid`` and ``u_fret.stage1_data[k]``, and hold no
+``u_fret.stage2_*``. The bus has no reset and keeps forwarding through a
+core reset and a configuration reset. Its outputs are unknown for the first two
+cycles after ``clk`` starts. It has no ready signal, so the receiver must
+take every valid word.
 
 Between copies that do not abut, the path from the sending register to
 ``fret_in_*`` must fit within 489 ps, including that register's
@@ -480,12 +497,16 @@ routed netlist of run 007 are listed below.
    ==========  ===========  ================  =================  =======  ================
 
 The scan flip-flops (``SDFHx1`` and ``SDFHx2``) have only an inverted
-output, and each one passes it to the next scan input. A chain of odd length therefore returns
-its pattern inverted, and one of even length does not. A pattern shifted
-through every chain of the routed netlist came out intact in the scan shift
-simulation (run 007).
+output, and each one passes it to the next scan input. A chain of odd length
+therefore returns its pattern inverted, and one of even length does not. A
+pattern shifted through every chain of the routed netlist came out intact in
+the scan shift simulation (run 007). That simulation runs without cell
+delays and changes ``scan_in`` at the falling clock edge, 5 ns after the
+rising one, which lies beyond the 3.0 ns input budget of step 3 below. It
+shows that each chain shifts, and the shift timing of the ports rests on the
+shift-mode timing of sign-off alone.
 
-Shift follows the steps below, as simulated and constrained.
+Shift follows the steps below, as constrained for sign-off.
 
 1. ``rst_n`` and ``cfg_rst_n`` are held high.
 2. ``scan_en`` is set to 1 while both clocks are stopped, which also opens
@@ -509,8 +530,11 @@ compared the netlists with the RTL with ``scan_en`` held at 0.
 The macro relies on the top for the following.
 
 * The macro is placed in R0, with its origin on the M5 and M6 track grids
-  where the abutment allows (section 3.3), and nothing is routed over it on
-  M1 to M9.
+  where the abutment allows, and nothing is routed over it on M1 to M9. In a
+  row of abutted copies the top's router reaches the north and south pins of
+  three copies in four off its M5 tracks (section 3.3).
+* Hold at the macro's outputs is checked with an early derate on the arcs of
+  the Liberty views or with the netlist and SPEF (section 2.2).
 * Each supply rail is fed at the points of section 8.1 or more, and the
   chip network keeps its own drop within the part that section 8.2 leaves
   to it.
@@ -575,11 +599,20 @@ remain.
   arc per output for setup and hold, scalar input constraints, and no power
   or limits (section 2.2). Shift-mode timing at the top uses the netlist,
   the SPEF and the shift constraints.
-* The abstract blocks M8 and M9 over the whole outline, so the chip's grid
-  cannot cross the macro on those layers and feeds it from the Pad layer.
+* The output arcs of the views lie above the block's early arrival, by up
+  to 24 ps at FF (section 2.2), so they are optimistic for hold at the top
+  by that much.
+* ``write_timing_model`` counts no port driver, since the views are written
+  from constraints without ``set_driving_cell``. Their constraints and clock
+  tree paths hold for an ideal edge at each pin, and the later arrival
+  behind a real driver's edge is not in them (section 5.2).
+* The abstract blocks M1 to M9 and the implant layers LVTN, LVTP, SLVTN and
+  SLVTP over the whole outline. The top routes no signal over the macro,
+  its grid cannot cross it on M8 and M9, and it feeds the M9 pins from the
+  Pad layer.
 * In a row of abutted copies three copies in four have their north and south
-  pins off the M5 track grid (section 3.3). The outline is fixed since RTL
-  freeze.
+  pins off the M5 track grid, and the top's router must reach them there
+  (section 3.3). The outline is fixed since RTL freeze.
 * No DRC has been run across the shared edge of two abutted copies or
   between the macro and top cells, and the abutted pass-through has been
   timed only from the Liberty views (section 7).
@@ -591,3 +624,6 @@ remain.
 * The drop analysis is static. Dynamic drop has not been analyzed.
 * No test patterns or fault coverage figures have been made for the scan
   chains.
+* The scan shift simulation changes ``scan_in`` at the falling clock edge,
+  5 ns after the rising one and beyond the 3.0 ns shift input budget, and
+  has no cell delays. It does not exercise the shift port budgets (section 9).

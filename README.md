@@ -97,6 +97,7 @@ Verilator 5, Icarus Verilog and KLayout, and Python 3.
 | `make signoff` | The whole block from a clean checkout to GDS with its views, then `signoff run signoff/psf.toml` and the block's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv` |
 | `make clock-report`, `make picture`, `make congestion` | Insertion delay and skew at each corner, the layout picture and the congestion picture of a database |
 | `python3 scripts/timing_excerpt.py build/signoff/psf` | The worst setup and hold path of each mode and corner of a sign-off run |
+| `python3 scripts/integration_figures.py build` | Every figure of the integration notes that a build sets, by section and table, from the flow results, the hand-off views and the sign-off report; `--signoff DIR` names another sign-off folder |
 | `python3 model/psf_model.py generate` | The testbench cases in `tests/cases` from the reference model |
 
 `build/` holds every result and is not committed.
