@@ -100,8 +100,10 @@ views:
 
 # Placement picture of a database, by default the detailed placement
 picture: PICTURE_ODB ?= $(RESULTS)/3_5_place_dp.odb
+picture: PICTURE_WIDTH ?= 1500
 picture:
-	PSF_PICTURE_ODB=$(PICTURE_ODB) PSF_PICTURE_PNG=$(FLOW_WORK)/$(basename $(notdir $(PICTURE_ODB))).png \
+	PSF_PICTURE_ODB=$(PICTURE_ODB) PSF_PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PSF_PICTURE_PNG=$(FLOW_WORK)/$(basename $(notdir $(PICTURE_ODB)))_$(PICTURE_WIDTH).png \
 	  openroad -python -exit -no_init -no_splash flow/picture.py
 
 # Global route usage of a database that holds its guides

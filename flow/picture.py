@@ -1,7 +1,8 @@
 # ----------------------------------------------------------------------------
 # picture.py  Placement picture of a psf database as PNG
 # ----------------------------------------------------------------------------
-# Run by openroad -python, with PSF_PICTURE_ODB and PSF_PICTURE_PNG set.
+# Run by openroad -python, with PSF_PICTURE_ODB and PSF_PICTURE_PNG set and
+# PSF_PICTURE_WIDTH optional.
 
 import os
 import struct
@@ -9,7 +10,7 @@ import zlib
 
 import odb
 
-WIDTH_PX = 1500
+WIDTH_PX = int(os.environ.get("PSF_PICTURE_WIDTH") or 1500)
 
 # Colors
 BACKGROUND = (255, 255, 255)
