@@ -8,3 +8,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,r
 007,35a5185 (RTL) f920f2e (flow),sign-off (routed),+9.6,0,+2.5,0,0,7428,53468,runs/007-hold-swap.rst
 008,35a5185 (RTL) e587626 (flow),sign-off (routed),+8.4,0,+10.0,0,0,7446,53618,runs/008-first-clean-build.rst
 009,35a5185 (RTL) e83e12a (flow),sign-off (routed),+2.2,0,+6.2,0,0,7484,53926,runs/009-closure-record.rst
+010,35a5185 (RTL) 1073dad (flow),sign-off (routed),+16.3,0,+5.3,0,0,7488,53952,runs/010-release-held-to-record.rst
+012,35a5185 (RTL) 78d74e8 (flow),detailed route (flow figures; sign-off not read),+16.4,0,+7.8,0,,,,runs/010-release-held-to-record.rst
+013,35a5185 (RTL) 1b81aaf (flow),sign-off (routed),+16.4,0,+7.8,0,0,7469,53736,runs/013-closure-record.rst
