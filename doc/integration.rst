@@ -18,9 +18,9 @@ copies placed side by side connect the bus by abutment.
 
 Function, ports and registers are given in PSF Block: Ports and Registers,
 and structure, floorplan and budgets in PSF Block: Specification. The figures
-in this document come from run 007, the signed-off build (SIGNOFF PASS),
-and each table names the run it was taken from. Every figure that depends on
-a build is printed, by section and table, by
+in this document come from run 013, a clean build of commit 1b81aaf that
+passed sign-off, and each table names the run it was taken from. Every
+figure that depends on a build is printed, by section and table, by
 ``python3 scripts/integration_figures.py BUILD`` from the build folder's
 flow results, hand-off views and sign-off report.
 
@@ -57,9 +57,9 @@ and the run. The views are listed by role.
    ==================  ==================================================  =====================================  ======================
 
 ASAP7 has one set of extraction rules, so one SPEF serves both sign-off
-corners. The netlist of run 007 holds 53,468 standard cells and the eight
-SRAMs. The physical netlist adds 3,603 tap cells, 43,182 decap cells and
-32,954 filler cells.
+corners. The netlist of run 013 holds 53,736 standard cells and the eight
+SRAMs. The physical netlist adds 3,603 tap cells, 42,910 decap cells and
+33,010 filler cells.
 
 The kit's SRAM is an abstract macro without layout, so the GDS holds empty
 ``fakeram_256x64`` cells. Sign-off took the SRAMs as black boxes with their
@@ -81,7 +81,7 @@ cells, and the views do not carry that, since their constraints and clock
 tree paths are scalar (section 5.2). The content of the views is listed
 below.
 
-.. table:: Liberty views (run 007)
+.. table:: Liberty views (run 013)
 
    ==================  ==============================================================
    Item                Content
@@ -89,22 +89,25 @@ below.
    Clock pins          Minimum and maximum clock tree path of ``clk`` and
                        ``cfg_clk`` (section 5.2)
    Data inputs         One setup and one hold constraint against the pin's clock,
-                       scalar, for an ideal edge at the pin
+                       scalar, for an ideal edge at the pin. The reserved bits
+                       ``imp_data[127:75]`` are unread and have no constraint
    Outputs             One clock-to-output arc, tabulated over 1.44 to 92.16 fF
    Reset inputs        A setup constraint only, from the bound of one core period
                        between the pin and the synchronizer
    ``scan_en``         Capacitance only, no arc
    ``VDD``, ``VSS``    Plain input pins without capacitance
-   Area                12,931 um\ :sup:`2` of cells, not the outline
+   Area                12,972 um\ :sup:`2` of cells, not the outline
    Not contained       Shift mode, TT, power, transition and capacitance limits
    ==================  ==============================================================
 
 Each output has one arc, which the top uses for setup and hold alike. It
-lies between the block's early and late arrival with their derates. Of four
-outputs compared at FF and 10 fF, the block's early arrival lay up to 24 ps
-below the arc (``imp_ready``, 307 ps against 331 ps, run 007). A top that
-checks hold with the views therefore applies an early derate to the macro's
-arcs or keeps that much margin.
+lies between the block's early and late arrival with their derates. With
+every output compared at FF and 10 fF, the block's early arrival lay up to
+26.9 ps below the arc on the functional outputs (``imp_ready``, 344.7 ps
+against 371.5 ps, run 013). On ``scan_out``, which carries no traffic in
+functional mode, the gap reached 33.1 ps. A top that checks hold with the
+views therefore applies an early derate to the macro's arcs or keeps that
+much margin.
 
 The two mode constraints hold the clocks, the case analysis of ``scan_en``,
 the port delays and the exceptions as resolved on the routed database. Port
@@ -145,10 +148,10 @@ y = 0.016 + 0.064 n um. An origin at a multiple of 0.048 um in x and of
 
 The pins are grouped by interface below. Positions are pin centers along the
 edge, measured from the west end of the north and south edges and from the
-south end of the west and east edges (abstract of run 007). The pin order
+south end of the west and east edges (abstract of run 013). The pin order
 view lists every pin.
 
-.. table:: Pin groups (run 007)
+.. table:: Pin groups (run 013)
 
    ===========================================  ====  =====  =====  ========================
    Pins                                         Pins  Edge   Layer  Position (um)
@@ -176,7 +179,7 @@ pins stand 0.128 or 0.192 um apart, on every second or third M6 track.
 
 ``fret_in_valid`` and each ``fret_in_data[k]`` lie at exactly the height of
 ``fret_out_valid`` and ``fret_out_data[k]``, for all 257 pairs (abstract of
-run 007). Two copies placed in R0 at the same y, the west edge of one on the
+run 013). Two copies placed in R0 at the same y, the west edge of one on the
 east edge of the other, therefore connect the bus by the abutting M6 pins
 with no wire at the top. The timing of that connection is given in
 section 7.
@@ -195,7 +198,7 @@ would no longer connect without wires. The outline is fixed since RTL freeze.
 ----------------------
 
 The abstract turns every layer that the block uses into a blockage of the
-whole outline. The layers are listed below (abstract of run 007).
+whole outline. The layers are listed below (abstract of run 013).
 
 .. table:: Layers of the abstract
 
@@ -215,8 +218,8 @@ on any metal layer, M8 and M9 included. The supply reaches the M9 pins from
 the Pad layer through V9 (section 8).
 
 The block keeps its cells, rails and supply straps at least 1.057 um inside
-its outline, while its signal wires run to within 0.05 um of it (wire
-centers, run 007). Since the blockage covers the outline, the top's router
+its outline, while its signal wires run to within 0.045 um of it (wire
+centers, run 013). Since the blockage covers the outline, the top's router
 keeps its own spacing to those wires. The block needs no placement halo
 beyond its outline, and top cells may stand against any edge. The top keeps
 the M5 tracks in front of the north and south pins free for their escapes,
@@ -302,38 +305,39 @@ macro's registers, so the top balances its clock to that mean. The table
 gives the arrival at the registers counted from an ideal edge at the
 macro's clock pin, as the Liberty views count it. Each arrival is the
 midpoint of early and late arrival at a register clock pin, measured on the
-run 007 database with its SPEF by the method of ``make clock-report`` and
+run 013 database with its SPEF by the method of ``make clock-report`` and
 the constraints of the Liberty views.
 
-.. table:: Clock arrival at the registers from the clock pin (ps, run 007)
+.. table:: Clock arrival at the registers from the clock pin (ps, run 013)
 
    ===========  ======  =========  =====  =====  =====  =====  ==================  ================
    Clock        Corner  Registers  Min    Mean   Max    Skew   Port registers,     Mean with port
                                                                farthest from mean  driver
    ===========  ======  =========  =====  =====  =====  =====  ==================  ================
-   ``clk``      SS      6,240      256.0  288.3  336.0  80.0   +23.8               385.1
-   ``clk``      TT      6,240      189.0  218.6  264.1  75.1   +22.6               276.7
-   ``clk``      FF      6,240      151.5  178.9  222.1  70.6   +22.5               217.1
-   ``cfg_clk``  SS      77         81.5   84.5   93.1   11.6   -2.9                184.0
-   ``cfg_clk``  TT      77         65.7   68.3   75.3   9.6    +2.6                127.1
-   ``cfg_clk``  FF      77         56.3   58.9   65.0   8.7    +2.6                96.9
+   ``clk``      SS      6,240      266.9  289.9  333.1  66.1   +22.1               388.0
+   ``clk``      TT      6,240      202.6  220.4  260.3  57.7   +16.9               279.3
+   ``clk``      FF      6,240      165.0  180.9  218.6  53.6   +14.2               219.5
+   ``cfg_clk``  SS      77         83.2   86.2   90.7   7.4    -2.9                187.6
+   ``cfg_clk``  TT      77         66.8   69.8   73.2   6.4    -3.0                129.7
+   ``cfg_clk``  FF      77         57.1   60.2   63.1   6.0    -3.1                98.8
    ===========  ======  =========  =====  =====  =====  =====  ==================  ================
 
 The last column is the same measurement with the flow constraints, which
 drive each clock pin from a ``BUFx2_ASAP7_75t_R``, and matches the figures
-of the run records. The difference, 97 ps at SS, 58 ps at TT and 38 ps at FF
-for ``clk`` and up to 100 ps for ``cfg_clk``, is mostly that driver's delay,
+of the run records. The difference, 98 ps at SS, 59 ps at TT and 39 ps at FF
+for ``clk`` and up to 101 ps for ``cfg_clk``, is mostly that driver's delay,
 which the top replaces with its own. The rest is the later arrival through
 the tree behind the driver's slower edge, which the views leave out. The
 Liberty views carry the range of the arrivals as the clock tree path of each
-clock pin, ``clk`` from 250 to 352 ps at SS and from 149 to 229 ps at FF,
-``cfg_clk`` from 79 to 95 ps at SS and from 55 to 66 ps at FF (rising edge,
-run 007).
+clock pin, ``clk`` from 260.5 to 338.1 ps at SS and from 161.5 to 221.8 ps
+at FF, ``cfg_clk`` from 80.8 to 92.8 ps at SS and from 55.9 to 64.7 ps at FF
+(rising edge, run 013).
 
 The top takes the mean as the insertion delay of the macro's ``clk`` pin when
 it builds its tree, so that the macro's registers see the clock together
-with the top's registers. The macro's port registers lie within 24 ps of
-that mean (limit 44 ps), and its internal skew is covered by its own timing.
+with the top's registers. The macro's port registers lie within 23 ps of
+that mean, against the specification's limit of 44 ps, and its internal skew
+is covered by its own timing.
 The ``cfg_clk`` tree drives 77 registers at the north-east corner and needs
 balancing only for the control port, whose budget is 2.0 ns.
 
@@ -390,28 +394,29 @@ way, including its setup.
 
 Between abutted copies the path runs from stage 2 of one copy to stage 1 of
 the next, inside the two macros, and is timed at the top with the Liberty
-views. Its margins in the views of run 007 are given below, for both clock
+views. Its margins in the views of run 013 are given below, for both clock
 pins at the same arrival and before the top's uncertainty, derate and skew.
-The receiving pins load 0.85 to 4.2 fF, so the setup row reads the output
-arc at 4.2 fF and the hold row at 1.44 fF, the lowest load of its table.
+The receiving pins load 0.84 to 1.73 fF, so the setup row reads the output
+arc at 1.73 fF and the hold row at 1.44 fF, the lowest load of its table.
 
-.. table:: Abutted pass-through, margins from the Liberty views (run 007)
+.. table:: Abutted pass-through, margins from the Liberty views (run 013)
 
    =====  ======  ====================================  ==============================  ========
    Check  Corner  Sending copy                          Receiving copy                  Margin
    =====  ======  ====================================  ==============================  ========
-   Setup  SS      Clock to ``fret_out``, latest bit,    Setup of ``fret_in``, worst     567.1 ps
-                  414.5 ps                              bit, -92.8 ps
-   Hold   FF      Clock to ``fret_out``, earliest bit,  Hold of ``fret_in``, worst      84.5 ps
-                  230.9 ps                              bit, 146.4 ps
+   Setup  SS      Clock to ``fret_out``, latest bit,    Setup of ``fret_in``, worst     631.3 ps
+                  407.3 ps                              bit, -149.9 ps
+   Hold   FF      Clock to ``fret_out``, earliest bit,  Hold of ``fret_in``, worst      79.4 ps
+                  226.6 ps                              bit, 147.2 ps
    =====  ======  ====================================  ==============================  ========
 
 The worst bits of the two copies are combined, so each margin is a lower
 bound for any single bit. The hold margin is reduced by the top's hold
 uncertainty and by its early derate on the output arc (section 2.2). The
-block's own early arrival at ``fret_out_data[0]`` lies 17.5 ps below that
-arc at FF and 10 fF (run 007). What remains is the skew by which the
-receiving copy's ``clk`` pin may lag the sending copy's.
+block's own early arrival at the ``fret_out`` pins lies up to 19.1 ps below
+that arc at FF and 10 fF (``fret_out_data[209]``, run 013). What remains is
+the skew by which the receiving copy's ``clk`` pin may lag the sending
+copy's.
 
 8. Power
 ========
@@ -454,26 +459,26 @@ is shared between the two. The analysis is static at TT (0.70 V) with the
 cell activity of the workload run and 1.5 mW added for each SRAM. The split
 is given below.
 
-.. table:: IR-drop budget at TT (run 007, estimate)
+.. table:: IR-drop budget at TT (run 013, estimate)
 
    ==============================  ===================  ===================
    Figure                          VDD                  VSS
    ==============================  ===================  ===================
    Limit, chip supply to cells     3% (21.0 mV)         3% (21.0 mV)
-   Macro, feed points to cells     2.05% (14.3 mV)      2.11% (14.8 mV)
-   Left for the chip network       0.95% (6.7 mV)       0.89% (6.2 mV)
+   Macro, feed points to cells     2.12% (14.9 mV)      2.17% (15.2 mV)
+   Left for the chip network       0.88% (6.1 mV)       0.83% (5.8 mV)
    ==============================  ===================  ===================
 
 The worst point on both rails is the clock buffer beside the clock pin of
-SRAM bank 3, at x = 75.5 um near the north edge (run 007). The power behind
+SRAM bank 3, at x = 75.5 um near the north edge (run 013). The power behind
 these figures is listed below.
 
-.. table:: Power at TT, workload run (run 007, estimate)
+.. table:: Power at TT, workload run (run 013, estimate)
 
    ===============================  ===================================================
    Figure                           Value
    ===============================  ===================================================
-   Macro                            69.9 mW, about 100 mA at 0.70 V
+   Macro                            69.8 mW, about 100 mA at 0.70 V
    SRAMs, all eight                 37.4 mW, of which 25.4 mW from the typical view and
                                     1.5 mW for each SRAM from the specification
    ===============================  ===================================================
@@ -483,9 +488,9 @@ these figures is listed below.
 
 The macro has full scan with eight chains. Every flip-flop is on a chain
 except the four of the two reset synchronizers. The chains traced on the
-routed netlist of run 007 are listed below.
+routed netlist of run 013 are listed below.
 
-.. table:: Scan chains (run 007)
+.. table:: Scan chains (run 013)
 
    ==========  ===========  ================  =================  =======  ================
    Chain k     Clock        Input             Output             Length   Output inverted
@@ -500,7 +505,7 @@ The scan flip-flops (``SDFHx1`` and ``SDFHx2``) have only an inverted
 output, and each one passes it to the next scan input. A chain of odd length
 therefore returns its pattern inverted, and one of even length does not. A
 pattern shifted through every chain of the routed netlist came out intact in
-the scan shift simulation (run 007). That simulation runs without cell
+the scan shift simulation (run 013). That simulation runs without cell
 delays and changes ``scan_in`` at the falling clock edge, 5 ns after the
 rising one, which lies beyond the 3.0 ns input budget of step 3 below. It
 shows that each chain shifts, and the shift timing of the ports rests on the
@@ -567,7 +572,7 @@ The kit has a typical view only for the SRAM. It is used at every corner
 with a 10% derate, and every figure that rests on it is an estimate. The
 estimates are listed below.
 
-.. table:: Estimates (run 007)
+.. table:: Estimates (run 013)
 
    ====================================  =================================================  ==========================
    Figure                                Rests on                                           Value
@@ -576,9 +581,9 @@ estimates are listed below.
                                                                                             the derate
    Slack of paths into and out of the    Typical SRAM view, 10% derate                      Within the macro's setup
    SRAMs                                                                                    and hold slack below
-   Power                                 Typical SRAM view, 1.5 mW for each SRAM,           69.9 mW
+   Power                                 Typical SRAM view, 1.5 mW for each SRAM,           69.8 mW
                                          workload activity without cell delays
-   Static IR drop                        That power and ideal feed points                   2.05% VDD, 2.11% VSS
+   Static IR drop                        That power and ideal feed points                   2.12% VDD, 2.17% VSS
    ====================================  =================================================  ==========================
 
 The activity comes from a simulation without cell delays, so glitch power is
@@ -588,20 +593,47 @@ through no SRAM.
 11.2 Limits and open items
 --------------------------
 
-The macro's worst slacks are +9.6 ps for setup (func, SS) and +2.5 ps for
-hold (func and shift, FF) in run 007. The following limits and open items
-remain.
+Run 013 was built by one ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
+RUN=013`` from a fresh clone of commit 1b81aaf into an empty build folder.
+Sign-off passed 30 checks, and four did not apply to this block, namely
+frozen files, antenna rules, hardened sub-blocks and the comparison with
+recorded figures, which this run wrote. The block's own checks of latency,
+filter stage balance, SLVT share, the nine floorplan rules, scan shift,
+reset simulation and the views passed as well. The SLVT share is 4.98% of
+the cells against the specification's limit of 25%. The filter stage balance
+came to 65.3 ps at SS, 61.5 ps at TT and 76.0 ps at FF against the
+specification's limit of 80 ps, which leaves 4.0 ps at FF.
+The worst slack of each mode and corner is given below.
 
-* Hold at FF has little to spare. A flat top may read the macro's hold a
-  few ps worse than the block alone, so the top should check these paths
-  with the netlist and SPEF.
+.. table:: Worst slack of sign-off (ps, run 013)
+
+   =====  ======  ======  =====
+   Mode   Corner  Setup   Hold
+   =====  ======  ======  =====
+   func   SS      +16.4   +17.1
+   func   TT      +179.4  +15.2
+   func   FF      +243.9  +7.8
+   shift  SS      +365.5  +17.1
+   shift  TT      +521.8  +15.2
+   shift  FF      +608.2  +7.8
+   =====  ======  ======  =====
+
+The worst setup slack lies in functional mode at SS, and the worst hold
+slack at FF in both modes. Slack on the paths into and out of the SRAMs rests
+on the typical SRAM view and is an estimate (section 11.1). The following
+limits and open items remain.
+
+* Hold at FF has little to spare, and its worst path is a scan link between
+  two registers of one filter. A flat top may read the macro's hold a few ps
+  worse than the block alone, so the top should check these paths with the
+  netlist and SPEF.
 * The Liberty views cover only the functional mode at SS and FF, with one
   arc per output for setup and hold, scalar input constraints, and no power
   or limits (section 2.2). Shift-mode timing at the top uses the netlist,
   the SPEF and the shift constraints.
 * The output arcs of the views lie above the block's early arrival, by up
-  to 24 ps at FF (section 2.2), so they are optimistic for hold at the top
-  by that much.
+  to 26.9 ps at FF on the functional outputs (section 2.2), so they are
+  optimistic for hold at the top by that much.
 * ``write_timing_model`` counts no port driver, since the views are written
   from constraints without ``set_driving_cell``. Their constraints and clock
   tree paths hold for an ideal edge at each pin, and the later arrival
@@ -616,10 +648,11 @@ remain.
 * No DRC has been run across the shared edge of two abutted copies or
   between the macro and top cells, and the abutted pass-through has been
   timed only from the Liberty views (section 7).
-* DRC of run 007 ran on 50 of the 247 windows of the die and did not judge
-  34,141 markers in 18 rules that stock blocks also break. LVS traced the
+* DRC of run 013 ran on 50 of the 247 windows of the die and did not judge
+  33,800 markers in 18 rules that stock blocks also break. LVS traced the
   GDS's metal to the cells' pins and extracted no device, because the kit
-  has no LVS deck.
+  has no LVS deck. No antenna check was run, because the kit has no antenna
+  rules.
 * The SRAM simulation model is not among the views (section 2.1).
 * The drop analysis is static. Dynamic drop has not been analyzed.
 * No test patterns or fault coverage figures have been made for the scan
