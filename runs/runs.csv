@@ -11,3 +11,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,r
 010,35a5185 (RTL) 1073dad (flow),sign-off (routed),+16.3,0,+5.3,0,0,7488,53952,runs/010-release-held-to-record.rst
 012,35a5185 (RTL) 78d74e8 (flow),detailed route (flow figures; sign-off not read),+16.4,0,+7.8,0,,,,runs/010-release-held-to-record.rst
 013,35a5185 (RTL) 1b81aaf (flow),sign-off (routed),+16.4,0,+7.8,0,0,7469,53736,runs/013-closure-record.rst
+014,35a5185 (RTL) 09878e8 (release),sign-off (routed),+16.4,0,+7.8,0,0,7469,53736,runs/014-release.rst
