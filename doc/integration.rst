@@ -18,8 +18,9 @@ copies placed side by side connect the bus by abutment.
 
 Function, ports and registers are given in PSF Block: Ports and Registers,
 and structure, floorplan and budgets in PSF Block: Specification. The figures
-in this document come from run 013, a clean build of commit 1b81aaf that
-passed sign-off, and each table names the run it was taken from. Every
+in this document come from run 014, the release build of release 1.0
+(commit 09878e8, tag ``v1.0``), which passed sign-off, and each table names
+the run it was taken from. Every
 figure that depends on a build is printed, by section and table, by
 ``python3 scripts/integration_figures.py BUILD`` from the build folder's
 flow results, hand-off views and sign-off report.
@@ -57,7 +58,7 @@ and the run. The views are listed by role.
    ==================  ==================================================  =====================================  ======================
 
 ASAP7 has one set of extraction rules, so one SPEF serves both sign-off
-corners. The netlist of run 013 holds 53,736 standard cells and the eight
+corners. The netlist of run 014 holds 53,736 standard cells and the eight
 SRAMs. The physical netlist adds 3,603 tap cells, 42,910 decap cells and
 33,010 filler cells.
 
@@ -81,7 +82,7 @@ cells, and the views do not carry that, since their constraints and clock
 tree paths are scalar (section 5.2). The content of the views is listed
 below.
 
-.. table:: Liberty views (run 013)
+.. table:: Liberty views (run 014)
 
    ==================  ==============================================================
    Item                Content
@@ -104,7 +105,7 @@ Each output has one arc, which the top uses for setup and hold alike. It
 lies between the block's early and late arrival with their derates. With
 every output compared at FF and 10 fF, the block's early arrival lay up to
 26.9 ps below the arc on the functional outputs (``imp_ready``, 344.7 ps
-against 371.5 ps, run 013). On ``scan_out``, which carries no traffic in
+against 371.5 ps, run 014). On ``scan_out``, which carries no traffic in
 functional mode, the gap reached 33.1 ps. A top that checks hold with the
 views therefore applies an early derate to the macro's arcs or keeps that
 much margin.
@@ -148,10 +149,10 @@ y = 0.016 + 0.064 n um. An origin at a multiple of 0.048 um in x and of
 
 The pins are grouped by interface below. Positions are pin centers along the
 edge, measured from the west end of the north and south edges and from the
-south end of the west and east edges (abstract of run 013). The pin order
+south end of the west and east edges (abstract of run 014). The pin order
 view lists every pin.
 
-.. table:: Pin groups (run 013)
+.. table:: Pin groups (run 014)
 
    ===========================================  ====  =====  =====  ========================
    Pins                                         Pins  Edge   Layer  Position (um)
@@ -179,7 +180,7 @@ pins stand 0.128 or 0.192 um apart, on every second or third M6 track.
 
 ``fret_in_valid`` and each ``fret_in_data[k]`` lie at exactly the height of
 ``fret_out_valid`` and ``fret_out_data[k]``, for all 257 pairs (abstract of
-run 013). Two copies placed in R0 at the same y, the west edge of one on the
+run 014). Two copies placed in R0 at the same y, the west edge of one on the
 east edge of the other, therefore connect the bus by the abutting M6 pins
 with no wire at the top. The timing of that connection is given in
 section 7.
@@ -198,7 +199,7 @@ would no longer connect without wires. The outline is fixed since RTL freeze.
 ----------------------
 
 The abstract turns every layer that the block uses into a blockage of the
-whole outline. The layers are listed below (abstract of run 013).
+whole outline. The layers are listed below (abstract of run 014).
 
 .. table:: Layers of the abstract
 
@@ -219,7 +220,7 @@ the Pad layer through V9 (section 8).
 
 The block keeps its cells, rails and supply straps at least 1.057 um inside
 its outline, while its signal wires run to within 0.045 um of it (wire
-centers, run 013). Since the blockage covers the outline, the top's router
+centers, run 014). Since the blockage covers the outline, the top's router
 keeps its own spacing to those wires. The block needs no placement halo
 beyond its outline, and top cells may stand against any edge. The top keeps
 the M5 tracks in front of the north and south pins free for their escapes,
@@ -305,10 +306,10 @@ macro's registers, so the top balances its clock to that mean. The table
 gives the arrival at the registers counted from an ideal edge at the
 macro's clock pin, as the Liberty views count it. Each arrival is the
 midpoint of early and late arrival at a register clock pin, measured on the
-run 013 database with its SPEF by the method of ``make clock-report`` and
+run 014 database with its SPEF by the method of ``make clock-report`` and
 the constraints of the Liberty views.
 
-.. table:: Clock arrival at the registers from the clock pin (ps, run 013)
+.. table:: Clock arrival at the registers from the clock pin (ps, run 014)
 
    ===========  ======  =========  =====  =====  =====  =====  ==================  ================
    Clock        Corner  Registers  Min    Mean   Max    Skew   Port registers,     Mean with port
@@ -331,7 +332,7 @@ the tree behind the driver's slower edge, which the views leave out. The
 Liberty views carry the range of the arrivals as the clock tree path of each
 clock pin, ``clk`` from 260.5 to 338.1 ps at SS and from 161.5 to 221.8 ps
 at FF, ``cfg_clk`` from 80.8 to 92.8 ps at SS and from 55.9 to 64.7 ps at FF
-(rising edge, run 013).
+(rising edge, run 014).
 
 The top takes the mean as the insertion delay of the macro's ``clk`` pin when
 it builds its tree, so that the macro's registers see the clock together
@@ -394,12 +395,12 @@ way, including its setup.
 
 Between abutted copies the path runs from stage 2 of one copy to stage 1 of
 the next, inside the two macros, and is timed at the top with the Liberty
-views. Its margins in the views of run 013 are given below, for both clock
+views. Its margins in the views of run 014 are given below, for both clock
 pins at the same arrival and before the top's uncertainty, derate and skew.
 The receiving pins load 0.84 to 1.73 fF, so the setup row reads the output
 arc at 1.73 fF and the hold row at 1.44 fF, the lowest load of its table.
 
-.. table:: Abutted pass-through, margins from the Liberty views (run 013)
+.. table:: Abutted pass-through, margins from the Liberty views (run 014)
 
    =====  ======  ====================================  ==============================  ========
    Check  Corner  Sending copy                          Receiving copy                  Margin
@@ -414,7 +415,7 @@ The worst bits of the two copies are combined, so each margin is a lower
 bound for any single bit. The hold margin is reduced by the top's hold
 uncertainty and by its early derate on the output arc (section 2.2). The
 block's own early arrival at the ``fret_out`` pins lies up to 19.1 ps below
-that arc at FF and 10 fF (``fret_out_data[209]``, run 013). What remains is
+that arc at FF and 10 fF (``fret_out_data[209]``, run 014). What remains is
 the skew by which the receiving copy's ``clk`` pin may lag the sending
 copy's.
 
@@ -459,7 +460,7 @@ is shared between the two. The analysis is static at TT (0.70 V) with the
 cell activity of the workload run and 1.5 mW added for each SRAM. The split
 is given below.
 
-.. table:: IR-drop budget at TT (run 013, estimate)
+.. table:: IR-drop budget at TT (run 014, estimate)
 
    ==============================  ===================  ===================
    Figure                          VDD                  VSS
@@ -470,10 +471,10 @@ is given below.
    ==============================  ===================  ===================
 
 The worst point on both rails is the clock buffer beside the clock pin of
-SRAM bank 3, at x = 75.5 um near the north edge (run 013). The power behind
+SRAM bank 3, at x = 75.5 um near the north edge (run 014). The power behind
 these figures is listed below.
 
-.. table:: Power at TT, workload run (run 013, estimate)
+.. table:: Power at TT, workload run (run 014, estimate)
 
    ===============================  ===================================================
    Figure                           Value
@@ -488,9 +489,9 @@ these figures is listed below.
 
 The macro has full scan with eight chains. Every flip-flop is on a chain
 except the four of the two reset synchronizers. The chains traced on the
-routed netlist of run 013 are listed below.
+routed netlist of run 014 are listed below.
 
-.. table:: Scan chains (run 013)
+.. table:: Scan chains (run 014)
 
    ==========  ===========  ================  =================  =======  ================
    Chain k     Clock        Input             Output             Length   Output inverted
@@ -505,7 +506,7 @@ The scan flip-flops (``SDFHx1`` and ``SDFHx2``) have only an inverted
 output, and each one passes it to the next scan input. A chain of odd length
 therefore returns its pattern inverted, and one of even length does not. A
 pattern shifted through every chain of the routed netlist came out intact in
-the scan shift simulation (run 013). That simulation runs without cell
+the scan shift simulation (run 014). That simulation runs without cell
 delays and changes ``scan_in`` at the falling clock edge, 5 ns after the
 rising one, which lies beyond the 3.0 ns input budget of step 3 below. It
 shows that each chain shifts, and the shift timing of the ports rests on the
@@ -572,7 +573,7 @@ The kit has a typical view only for the SRAM. It is used at every corner
 with a 10% derate, and every figure that rests on it is an estimate. The
 estimates are listed below.
 
-.. table:: Estimates (run 013)
+.. table:: Estimates (run 014)
 
    ====================================  =================================================  ==========================
    Figure                                Rests on                                           Value
@@ -593,19 +594,20 @@ through no SRAM.
 11.2 Limits and open items
 --------------------------
 
-Run 013 was built by one ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record
-RUN=013`` from a fresh clone of commit 1b81aaf into an empty build folder.
-Sign-off passed 30 checks, and four did not apply to this block, namely
-frozen files, antenna rules, hardened sub-blocks and the comparison with
-recorded figures, which this run wrote. The block's own checks of latency,
-filter stage balance, SLVT share, the nine floorplan rules, scan shift,
-reset simulation and the views passed as well. The SLVT share is 4.98% of
-the cells against the specification's limit of 25%. The filter stage balance
-came to 65.3 ps at SS, 61.5 ps at TT and 76.0 ps at FF against the
-specification's limit of 80 ps, which leaves 4.0 ps at FF.
+Run 014 was built by one ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release
+RUN=014`` from a fresh clone of commit 09878e8 into an empty build folder.
+Sign-off passed 31 checks with the release bars, and three did not apply
+to this block (frozen files, antenna rules and hardened sub-blocks). Its
+figures equal those of run 014, the recorded build of the same design that
+the release is held to. The block's own checks of latency, filter stage
+balance, SLVT share, the nine floorplan rules, scan shift, reset simulation
+and the views passed as well. The SLVT share is 4.98% of the cells against
+the specification's limit of 25%. The filter stage balance came to 65.3 ps
+at SS, 61.5 ps at TT and 76.0 ps at FF against the specification's limit of
+80 ps, which leaves 4.0 ps at FF.
 The worst slack of each mode and corner is given below.
 
-.. table:: Worst slack of sign-off (ps, run 013)
+.. table:: Worst slack of sign-off (ps, run 014)
 
    =====  ======  ======  =====
    Mode   Corner  Setup   Hold
@@ -648,7 +650,7 @@ limits and open items remain.
 * No DRC has been run across the shared edge of two abutted copies or
   between the macro and top cells, and the abutted pass-through has been
   timed only from the Liberty views (section 7).
-* DRC of run 013 ran on 50 of the 247 windows of the die and did not judge
+* DRC of run 014 ran on 50 of the 247 windows of the die and did not judge
   33,800 markers in 18 rules that stock blocks also break. LVS traced the
   GDS's metal to the cells' pins and extracted no device, because the kit
   has no LVS deck. No antenna check was run, because the kit has no antenna

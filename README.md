@@ -10,7 +10,7 @@ programmed cutoff on two 48-bit valid/ready lanes. A 256-bit force-return bus
 of the neighboring cluster crosses the block through two register stages.
 The chip carries 16 copies.
 
-![Routed block, run 013](runs/img/013-routed-600.png)
+![Routed block, release 1.0 (run 014)](runs/img/014-routed-600.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -19,20 +19,24 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## Status
 
-Run 013 ([record](runs/013-closure-record.rst)) is one `make signoff
-NUM_CORES=8 SIGNOFF_ARGS=--record RUN=013` from a fresh clone of 1b81aaf
-into an empty build folder. It gave SIGNOFF PASS (30 checks passed, 4 not
-applicable) in both modes at every corner, with the outline goal, and every
-own check passed on its routed database. The routed block reached the ECO
-stage with no slew, capacitance or fanout miss, and the ECO stage and the
-final hold swaps passed it on unchanged. [signoff/pending](signoff/pending)
-is empty. Its figures are recorded in [runs/signoff.csv](runs/signoff.csv),
-which the release build is held to. The commits after 1b81aaf change
-documents and that record only.
+**Release 1.0 is commit 09878e8** (annotated tag `v1.0`), signed off by
+run 014 ([record](runs/014-release.rst)): one `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--release RUN=014` from a fresh clone of 09878e8 into an
+empty build folder. It gave SIGNOFF PASS (31 checks passed, 3 not
+applicable) in both modes at every corner, with the outline goal and the
+release bars, every own check passed on its routed database, and
+`make handoff` wrote the hand-off set with its manifest.
+[signoff/pending](signoff/pending) is empty. CI passed at 09878e8.
 
-`signoff` refuses `--release` and `--record` in one run ("CI and releases
-compare figures with the record; write it in a run of your own"), so the
-record and the release are two builds of the same design.
+The release is held to the record of run 013
+([record](runs/013-closure-record.rst)), one `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record RUN=013` from a fresh clone of 1b81aaf, the last
+commit that changes the design or the flow. `signoff` refuses `--release`
+and `--record` in one run ("CI and releases compare figures with the
+record; write it in a run of your own"), so the record and the release are
+two clean builds of the same design. They gave the same figures, and the
+routed netlists are the same file. The commits after 09878e8 change
+documents only.
 
 Power, IR drop and the slack of paths at the SRAMs rest on the kit's
 typical-only SRAM view and are estimates.
@@ -44,27 +48,27 @@ report, a review or a failing test.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Testbench, eleven runs | BENCH PASS | pass, and on the synthesized and routed netlists (`gatesim`, 22 of 22) | 013 | 1b81aaf |
-| Coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 013 | 1b81aaf |
-| Mutants | 26 of 30 over all modules, 14 of 20 in control | 29 of 30, 19 of 20 (survivors in run record 006) | 013 | 1b81aaf |
-| Home cell cycles (workload run) | at most 7,400 | 7,362 (153 hold cycles) | 013 | 1b81aaf |
-| Latency, bank address to FIFO write | at most 11 cycles | 7 to 9 cycles for every filter, on the RTL and on the routed netlist | 013 | 1b81aaf |
-| Cells | about 50,000 | 48,021 synthesized; 53,736 placed | 013 | 1b81aaf |
-| Outline | 3:2 at 53%, die area 23,949 to 23,951 um² | 189.540 x 126.360 um, 23,950.3 um²; 52.9% starting utilization, 56.7% of the core placed | 013 | 1b81aaf |
-| Setup, every mode and corner | no violation | +16.4 ps worst (func SS) | 013 | 1b81aaf |
-| Hold, every mode and corner | no violation | +7.8 ps worst (func and shift FF) | 013 | 1b81aaf |
-| Filter stage balance | within 80 ps at routed sign-off | 65.3 ps at SS, 61.5 ps at TT, 76.0 ps at FF | 013 | 1b81aaf |
-| SLVT share | at most 25% | 4.98% of the standard cells | 013 | 1b81aaf |
-| Slew, capacitance, fanout | Liberty and SDC limits | met in both modes at every corner; none missed before the ECO stage | 013 | 1b81aaf |
+| Testbench, eleven runs | BENCH PASS | pass, and on the synthesized and routed netlists (`gatesim`, 22 of 22) | 014 | 09878e8 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.1% of branches | 014 | 09878e8 |
+| Mutants | 26 of 30 over all modules, 14 of 20 in control | 29 of 30, 19 of 20 (survivors in run record 006) | 014 | 09878e8 |
+| Home cell cycles (workload run) | at most 7,400 | 7,362 (153 hold cycles) | 014 | 09878e8 |
+| Latency, bank address to FIFO write | at most 11 cycles | 7 to 9 cycles for every filter, on the RTL and on the routed netlist | 014 | 09878e8 |
+| Cells | about 50,000 | 48,021 synthesized; 53,736 placed | 014 | 09878e8 |
+| Outline | 3:2 at 53%, die area 23,949 to 23,951 um² | 189.540 x 126.360 um, 23,950.3 um²; 52.9% starting utilization, 56.7% of the core placed | 014 | 09878e8 |
+| Setup, every mode and corner | no violation | +16.4 ps worst (func SS) | 014 | 09878e8 |
+| Hold, every mode and corner | no violation | +7.8 ps worst (func and shift FF) | 014 | 09878e8 |
+| Filter stage balance | within 80 ps at routed sign-off | 65.3 ps at SS, 61.5 ps at TT, 76.0 ps at FF | 014 | 09878e8 |
+| SLVT share | at most 25% | 4.98% of the standard cells | 014 | 09878e8 |
+| Slew, capacitance, fanout | Liberty and SDC limits | met in both modes at every corner; none missed before the ECO stage | 014 | 09878e8 |
 | Clock of `clk` | port registers within 44 ps of the mean; clock pin slew at TT at most 60 ps | 21.9 ps; 44.1 ps. Mean insertion 388.0, 279.3, 219.5 ps and tree skew 66.1, 57.7, 53.6 ps at SS, TT, FF | 013, `make clock-report` | 1b81aaf |
-| Static IR drop | 3% per rail | 2.12% VDD, 2.17% VSS (estimate) | 013 | 1b81aaf |
-| Power, workload run, TT | reported | 69.8 mW, 37.4 mW of it in the SRAMs (estimate) | 013 | 1b81aaf |
-| DRC, LVS, routing | clean | clean, 0 router violations (ASAP7 has no antenna rules) | 013 | 1b81aaf |
-| Equivalence, gate-level simulation, RTL comparison | pass | pass (57 of 20,262 compare points rest on random cycles) | 013 | 1b81aaf |
-| Scan shift through every chain | pattern intact | 7 chains of 891 or 892 and one of 75 on the routed netlist, intact | 013 | 1b81aaf |
-| Four-state reset simulation | no control output unknown | pass on the routed netlist | 013 | 1b81aaf |
-| Floorplan and scan rules | 9 rules | all 9 hold on the routed database | 013 | 1b81aaf |
-| Hand-off views | agree with each other | 26 ports and 838 signal pins agree in the LEF, both Liberty views, both netlists and the pin order | 013 | 1b81aaf |
+| Static IR drop | 3% per rail | 2.12% VDD, 2.17% VSS (estimate) | 014 | 09878e8 |
+| Power, workload run, TT | reported | 69.8 mW, 37.4 mW of it in the SRAMs (estimate) | 014 | 09878e8 |
+| DRC, LVS, routing | clean | clean, 0 router violations (ASAP7 has no antenna rules) | 014 | 09878e8 |
+| Equivalence, gate-level simulation, RTL comparison | pass | pass (57 of 20,262 compare points rest on random cycles) | 014 | 09878e8 |
+| Scan shift through every chain | pattern intact | 7 chains of 891 or 892 and one of 75 on the routed netlist, intact | 014 | 09878e8 |
+| Four-state reset simulation | no control output unknown | pass on the routed netlist | 014 | 09878e8 |
+| Floorplan and scan rules | 9 rules | all 9 hold on the routed database | 014 | 09878e8 |
+| Hand-off views | agree with each other | 26 ports and 838 signal pins agree in the LEF, both Liberty views, both netlists and the pin order | 014 | 09878e8 |
 
 ### Closed
 
