@@ -8,7 +8,8 @@ Run 014: Release 1.0
 
 This run is one ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release
 RUN=014`` from a fresh clone of ``09878e8`` into an empty build folder,
-every stage at 8 threads, 116 minutes in all. The commit holds the
+every stage at 8 threads, 116 minutes in all, with a CI run beside it for
+the first 19 minutes. The commit holds the
 design and flow of run 013 (``1b81aaf``) with run 013's record in
 ``runs/signoff.csv``, and is tagged ``v1.0``. ``signoff`` refuses
 ``--release`` and ``--record`` in one run, so the release is held to the
@@ -18,9 +19,9 @@ record that run 013 wrote.
 
    SIGNOFF PASS psf: 31 passed; not applicable: frozen, antenna, levels
 
-and ``make signoff`` ended with ``make signoff: sign-off and all own checks ran without a failure``. ``make handoff`` wrote the
-hand-off set into ``build/handoff`` with its manifest, and the view check
-printed::
+and ``make signoff`` ended with ``make signoff: sign-off and all own
+checks ran without a failure``. ``make handoff`` wrote the hand-off set into
+``build/handoff`` with its manifest, and the view check printed::
 
    PASS views: 26 ports, 838 signal pins agree in the LEF, both Liberty views, both
    netlists and the pin order; outline 189.540 x 126.360 um; OpenSTA reads both
@@ -60,8 +61,8 @@ differs only in its date line.
 The worst path of each mode and corner, the stage balance and the clock
 report are those of run 013 (run record 013, sections 2 and 4).
 ``make picture`` on this run's ``6_final.odb`` wrote the same file as on
-run 013's, at 1,500 and at 600 pixels, and the 600 pixel picture is the one
-in the README.
+run 013's, at 1,500 and at 600 pixels, so the README shows run 013's
+600 pixel file (``img/013-routed-600.png``).
 
 2. Not Run
 ==========

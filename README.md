@@ -10,7 +10,7 @@ programmed cutoff on two 48-bit valid/ready lanes. A 256-bit force-return bus
 of the neighboring cluster crosses the block through two register stages.
 The chip carries 16 copies.
 
-![Routed block, release 1.0 (run 014)](runs/img/014-routed-600.png)
+![Routed block of release 1.0 (run 014, the same picture as run 013)](runs/img/013-routed-600.png)
 
 The specification is in [doc/spec.rst](doc/spec.rst), the ports and
 registers in [doc/interface.rst](doc/interface.rst), the review findings in
@@ -97,7 +97,6 @@ report, a review or a failing test.
 - The limits of the hand-off views are listed in the integration notes,
   section 11.2.
 
-## Tools
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off,
