@@ -209,3 +209,93 @@ case, and the table below lists each with the case that called for it.
        carry-save form (Spec 7.3).
      - Stage balance script on placed timing (70 ps, run 003) and on routed
        timing
+
+Release 1.1 adds IMPORT_COUNT as an ECO on the 1.0 layout (Ports 6.1 and the
+PSF Block: Release 1.1 Engineering Change, ECO). Before the patch was written,
+the register's text and the ECO plan were reviewed in the same way, with the
+requirements, the register text and the plan only. The table below lists the
+faults found.
+
+.. list-table:: Release 1.1 review findings
+   :header-rows: 1
+   :widths: 4 38 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 19
+     - The plan counted a beat of its own, formed from ``imp_valid`` and the
+       port's open flag. A block whose ``imp_ready`` follows the open flag a
+       cycle later would count a beat that was never taken, and the new
+       register would load the ``imp_valid`` pin.
+     - Medium
+     - The count takes the import unit's registered beat, which writes the
+       store and the cell counts (ECO 2). No port gains a load.
+     - Bench run ``import_count`` (count equal to the beats taken, at the
+       port, through full and partial imports)
+   * - 20
+     - Synthesis numbers unnamed gates afresh, so a copied gate could take
+       the name of an unrelated gate of the 1.0 layout.
+     - Medium
+     - Every copied gate and net takes the prefix ``eco_``, and registers
+       keep their RTL names (ECO 3).
+     - ECO run record (cells added, equivalence)
+   * - 21
+     - The frozen table excepts only removed gates and new clock pins, while
+       the ECO adds gates and registers and the ECO stage may size cells.
+     - Medium
+     - Added cells are outside the placement rule, which concerns the 1.0
+       cells. Scan links are nets, which the table does not keep. Sizing by
+       the ECO stage that moves a cell is reported as a moved cell and
+       fails the ECO's goal (ECO 3 and 4).
+     - ECO run record (frozen figures)
+   * - 22
+     - All new registers lie together, so the nearest leaf buffer would take
+       all 16 new sinks and delay its own registers' clock.
+     - Medium
+     - A leaf buffer takes at most four new sinks (ECO 3). The chain grows by
+       16, and the scan rules set no length.
+     - ECO run record (clock report), scan shift simulation
+   * - 23
+     - The plan chose each register's leaf and chain before it had a
+       position.
+     - Low
+     - Cells are placed first, then clocked and stitched, then legalized
+       (ECO 3).
+     - ECO run record
+   * - 24
+     - The plan's last step built the views as in release 1.0, whose output
+       arcs are optimistic for hold.
+     - Low
+     - The views come from ``eco/views.tcl`` (ECO 3 and 5).
+     - View check with the arc rule
+   * - 25
+     - 2,048 beats with one slot sent twice and one never sent read the same
+       count as a full import.
+     - Low
+     - The register text says that a slot written twice counts twice, so a
+       matching count does not prove every slot written (Ports 6.1).
+     - Bench run ``import_count`` (slot written twice)
+   * - 26
+     - A clearing write that reached the core before a configuration reset
+       is performed during it, so a read after the reset does not include
+       every beat taken during it. No read can be performed in the first
+       core cycle after a configuration reset.
+     - Low
+     - The text gives the read after a configuration reset with that
+       exception and refers to Ports 9.1 (Ports 6.1).
+     - Bench run ``import_count`` (configuration reset in mid-import)
+   * - 27
+     - The clear was defined in core cycles only, so a testbench at the
+       ports could not decide the count after a CLEAR during an import.
+     - Low
+     - A table gives the beats that a clearing write removes by its
+       handshake (Ports 6.1).
+     - Bench run ``import_count`` (clear during an import)
+
+The cases of a clear and a beat in one cycle, saturation with a clear and a
+beat in the same cycle, a core reset in mid-import, the read table, dropped
+writes, START with the port open and a slot written twice were worked
+through without a fault.

@@ -182,6 +182,7 @@ unlisted address return 0, and writes to it are ignored.
    0x08     STALL_CYCLES    R       0x0000_0000    Bank-conflict stall cycles
    0x09     HOLD_CYCLES     R       0x0000_0000    Backpressure hold cycles
    0x0A     PAIR_COUNT      R       0x0000_0000    Records taken on both lanes
+   0x0B     IMPORT_COUNT    R       0x0000_0000    Beats taken on the import port (release 1.1)
    =======  ==============  ======  =============  ============================================
 
 The fields of each register are listed below.
@@ -204,13 +205,16 @@ The fields of each register are listed below.
    HOME_RANGE    12:8    LAST         Last home cell index
    CUTOFF_LO     31:0    CUTOFF_LO    On write: staged low word. On read: active cutoff bits 31:0
    CUTOFF_HI     0       CUTOFF_HI    On write: loads the cutoff. On read: active cutoff bit 32
+   IMPORT_COUNT  15:0    COUNT        Beats taken since the last clear, saturating at 0xFFFF
    ============  ======  ===========  =========================================================
 
-Unused bits read 0. The three counters are 32 bits, saturate at
-0xFFFF_FFFF, and are cleared by START and by a core reset. STALL_CYCLES counts
+Unused bits read 0. The three run counters (STALL_CYCLES, HOLD_CYCLES and
+PAIR_COUNT) are 32 bits, saturate at 0xFFFF_FFFF, and are cleared by START and
+by a core reset. STALL_CYCLES counts
 the cycles in which stream 1 waited because both streams addressed one bank.
 HOLD_CYCLES counts the cycles of a run in which backpressure held the
 pipeline. PAIR_COUNT counts records taken on the lanes (0 to 2 per cycle).
+IMPORT_COUNT is described in 6.1.
 
 5.3 Write rules
 ---------------
@@ -266,6 +270,77 @@ once, and the last write wins.
 This rule lets a host leave ``imp_valid`` high with the first atom of its next
 step while a run ends: no atom is taken until the host has written CLEAR or
 REGION, so every atom taken belongs to the new step.
+
+6.1 Import count
+----------------
+
+IMPORT_COUNT exists from release 1.1. In release 1.0 its address reads 0. It
+lets software see how many beats the port took before it writes START. Where
+the host sends each slot once, a short import can then be told from a full
+one. A slot written twice counts twice, so a count that matches the slots
+sent does not prove that every slot was written.
+
+The count rises by one for every beat taken, so a slot written twice counts
+twice. It stops at 0xFFFF and holds there until it is cleared. Bits 31:16
+read 0.
+
+The following table gives the events that clear the count and those that
+leave it unchanged.
+
+.. table:: IMPORT_COUNT clearing
+
+   ==========================================  ===========
+   Event                                       Count
+   ==========================================  ===========
+   Core reset                                  Cleared
+   REGION write that is performed              Cleared
+   CLEAR command, whether or not it opens      Cleared
+   the import port
+   Write dropped with WERR                     Unchanged
+   START command                               Unchanged
+   Configuration reset                         Unchanged
+   ==========================================  ===========
+
+A clear removes every beat taken in the core cycles before the clearing
+write is performed. A beat taken in the very cycle in which the write is
+performed is counted after the clear, in the same way as the beat's atom is
+kept in its cell count. A CONTROL write with START and CLEAR both set is
+dropped and clears nothing. At the ports, the clearing write's own handshake
+bounds the beats that it removes, as the following table gives.
+
+.. table:: Beats removed by a clearing write
+
+   ===============================================================  ===============
+   Beat taken                                                       After the clear
+   ===============================================================  ===============
+   Before ``csr_req`` rises for the clearing write                  Removed
+   After ``csr_req`` rises and before ``csr_ack`` rises             Either
+   After ``csr_ack`` rises                                          Counted
+   ===============================================================  ===============
+
+A read returns the count as it stands in the core in the cycle in which the
+core performs the read. An import may go on while a read crosses the
+control port, so the value can lag the port by the beats taken during the
+read's own crossing. The following table gives which beats taken since the
+last clear a read includes.
+
+.. table:: Beats included in an IMPORT_COUNT read
+
+   ===============================================================  ===============
+   Beat taken (``imp_valid`` and ``imp_ready`` high at a ``clk``    In the result
+   edge)
+   ===============================================================  ===============
+   Before ``csr_req`` rises for the read                            Included
+   After ``csr_req`` rises and before ``csr_ack`` rises             Either
+   After ``csr_ack`` rises                                          Not included
+   ===============================================================  ===============
+
+A read that follows the acknowledge of a clearing write sees that clear. A
+read requested after a core reset returns 0 until the port has been opened
+again. A read requested after a configuration reset alone includes every
+beat taken during that reset, unless a clearing write that had reached the
+core before the reset is performed during it (section 9.1). A read that was
+performed before a reset and held across it returns the count read then.
 
 7. Pair Lanes
 =============

@@ -231,6 +231,14 @@ data-flow order.
 The banks sit inside ``u_store``. Filters 0 to N-1 take stream 0 and filters
 N to 2N-1 take stream 1. Home register k feeds filters k and N+k.
 
+From release 1.1, ``u_csr`` also holds IMPORT_COUNT (Ports and Registers,
+section 6.1). It is a 16-bit saturating count of the import unit's registered
+beats (``write_valid``), cleared by the core reset and by the same clear that
+zeroes the cell counts, and read at address 0x0B. Release 1.1 is built as an
+ECO on the routed 1.0 database (PSF Block: Release 1.1 Engineering Change).
+Its RTL, model and testbench are those of release 1.0 with the patches in
+``eco/`` applied.
+
 5. Memories and Bank Mapping
 ============================
 
@@ -772,6 +780,11 @@ and the runs are listed below.
    ``shapes``        Every region shape
    ``merge``         Bursts that leave two FIFOs of one group full while both lanes
                      stay ready, HOLD_CYCLES held at 0
+   ``import_count``  Release 1.1 only: IMPORT_COUNT through full and partial imports,
+                     a slot written twice, saturation, every clearing event and every
+                     event that must not clear it, reads during imports, a clear
+                     during an import, each reset alone in mid-import with the first
+                     access after it
    ================  ==================================================================
 
 Every run also checks the pass-through bus on every cycle, the lanes and the
