@@ -93,9 +93,10 @@ clock-report:
 
 # Liberty views at SS and FF and the abstract LEF of the routed block, each
 # corner in a session of its own
+VIEWS_SCRIPT ?= flow/views.tcl
 views:
 	for corner in slow fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner; \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(VIEWS_SCRIPT) RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner; \
 	done
 
 # Placement picture of a database, by default the detailed placement
@@ -131,27 +132,60 @@ ci-flow: stage-inputs
 bench:
 	signoff run signoff/psf.toml --only design,bench --out build/signoff-bench
 
-# The release: every stage to GDS in one variant with the hand-off
-# views, then sign-off and the block's own checks on its routed database. Every check runs, and the target
-# fails when any of them fails. SIGNOFF_ARGS=--record writes the run's
-# figures to runs/signoff.csv, which later runs are compared with.
+# The release: release 1.0 to GDS with its hand-off views, then release 1.1
+# as the ECO on that database with its views, then sign-off and the block's
+# own checks on both routed databases. Sign-off of 1.0 runs beside the ECO's
+# build. Every check runs, and the target fails when any of them fails.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which
+# later runs are compared with.
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS := check-latency-rtl check-latency-netlist check-stage-balance-signoff check-slvt \
                   check-floorplan check-scan-shift check-reset-sim-netlist check-views
+
+ECO_VIEWS_ARGS  = --early-arrival --odb $(ECO_RESULTS)/6_final.odb --spef $(ECO_RESULTS)/6_final.spef \
+                  --sdc $(ECO_RESULTS)/6_final.sdc --limits signoff/psf.limits.toml
+BASE_CHECK_VARS = CHECK_RESULTS=$(RESULTS) ODB=$(RESULTS)/6_final.odb CHAINS=required
+ECO_CHECK_VARS  = CHECK_RESULTS=$(ECO_RESULTS) ODB=$(ECO_RESULTS)/6_final.odb CHAINS=required \
+                  CHECK_WORK=build/checks-eco CHECK_DESIGN=$(ECO_SRC)/design.json SIGNOFF_NAME=psf_eco \
+                  SYNTH=$(RESULTS)/1_2_yosys.v HANDOFF=build/handoff-eco VIEWS_ARGS='$(ECO_VIEWS_ARGS)'
+
+.PHONY: signoff-base signoff-eco eco-release
 
 signoff: stage-inputs
 	$(ORFS) finish
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory handoff
 	mkdir -p build
-	failed=""; \
-	signoff run signoff/psf.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff-$(FLOW_VARIANT).log || failed="signoff"; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_RESULTS=$(RESULTS) ODB=$(RESULTS)/6_final.odb CHAINS=required \
-	    || failed="$$failed $$check"; \
-	done; \
+	rm -f build/signoff-base.failed build/signoff-eco.failed
+	$(MAKE) --no-print-directory -j2 signoff-base eco-release
+	$(MAKE) --no-print-directory signoff-eco
+	failed="$$(cat build/signoff-base.failed build/signoff-eco.failed)"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: sign-off and all own checks ran without a failure"
+	echo "make signoff: sign-off and all own checks of releases 1.0 and 1.1 ran without a failure"
+
+signoff-base:
+	failed=""; \
+	signoff run signoff/psf.toml -j $(NUM_CORES) -D variant=$(FLOW_VARIANT) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff-$(FLOW_VARIANT).log || failed=" signoff(1.0)"; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(BASE_CHECK_VARS) || failed="$$failed $$check(1.0)"; \
+	done; \
+	echo "$$failed" > build/signoff-base.failed
+
+eco-release:
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory views FLOW_VARIANT=eco VIEWS_SCRIPT=eco/views.tcl
+	$(MAKE) --no-print-directory handoff FLOW_VARIANT=eco VIEWS_SCRIPT=eco/views.tcl HANDOFF=build/handoff-eco \
+	  HANDOFF_EARLY_LIBS="psf_slow_min.lib psf_fast_min.lib" \
+	  HANDOFF_CHANGE="release 1.1, the IMPORT_COUNT ECO (eco/) on the release 1.0 database"
+
+signoff-eco:
+	failed=""; \
+	test -f $(ECO_RESULTS)/6_final.odb || failed=" eco"; \
+	signoff run signoff/psf_eco.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 | tee build/signoff-eco.log || failed="$$failed signoff(1.1)"; \
+	for check in $(SIGNOFF_CHECKS) check-eco-time; do \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || failed="$$failed $$check(1.1)"; \
+	done; \
+	echo "$$failed" > build/signoff-eco.failed
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -159,3 +193,4 @@ signoff: stage-inputs
 
 include scripts/checks.mk
 include scripts/handoff.mk
+include eco/eco.mk

@@ -5,12 +5,14 @@
 SHELL := /bin/bash
 
 CHECK_RESULTS  := build/flow/results/asap7/psf/base
-CHECK_WORK     := build/checks
+CHECK_WORK     ?= build/checks
 CHECK_PYTHON   ?= python3
 CHECK_SDC      ?= flow/constraints/psf_func.sdc
-CHECK_RTL_JSON := $(CHECK_WORK)/latency/rtl.json
+CHECK_RTL_JSON  = $(CHECK_WORK)/latency/rtl.json
+CHECK_DESIGN   ?= design.json
+SIGNOFF_NAME   ?= psf
 
-.PHONY: checks check-latency-rtl check-latency-netlist check-stage-balance check-stage-balance-signoff \
+.PHONY: ci-eco-bench checks check-latency-rtl check-latency-netlist check-stage-balance check-stage-balance-signoff \
         check-slvt check-floorplan check-scan-shift check-reset-sim check-reset-sim-netlist \
         ci ci-signoff ci-early ci-floorplan
 
@@ -19,11 +21,11 @@ CHECK_RTL_JSON := $(CHECK_WORK)/latency/rtl.json
 # ----------------------------------------------------------------------------
 
 check-latency-rtl:
-	$(CHECK_PYTHON) scripts/latency.py --rtl --json $(CHECK_RTL_JSON)
+	$(CHECK_PYTHON) scripts/latency.py --rtl --design $(CHECK_DESIGN) --json $(CHECK_RTL_JSON)
 
 check-latency-netlist: NETLIST ?= $(CHECK_RESULTS)/6_final.v
 check-latency-netlist:
-	$(CHECK_PYTHON) scripts/latency.py --rtl --json $(CHECK_RTL_JSON) --elaborate-only
+	$(CHECK_PYTHON) scripts/latency.py --rtl --design $(CHECK_DESIGN) --json $(CHECK_RTL_JSON) --elaborate-only
 	$(CHECK_PYTHON) scripts/latency.py --netlist $(NETLIST) --json $(CHECK_WORK)/latency/$(notdir $(basename $(NETLIST))).json \
 	  --rtl-json $(CHECK_RTL_JSON)
 
@@ -36,7 +38,7 @@ check-latency-netlist:
 check-stage-balance: ODB ?= $(CHECK_RESULTS)/6_final.odb
 check-stage-balance: SPEF ?= $(if $(filter 6_final.odb,$(notdir $(ODB))),$(wildcard $(dir $(ODB))6_final.spef))
 check-stage-balance:
-	$(CHECK_PYTHON) scripts/latency.py --rtl --json $(CHECK_RTL_JSON) --elaborate-only
+	$(CHECK_PYTHON) scripts/latency.py --rtl --design $(CHECK_DESIGN) --json $(CHECK_RTL_JSON) --elaborate-only
 	$(CHECK_PYTHON) scripts/stage_balance.py --odb $(ODB) --sdc $(CHECK_SDC) $(if $(SPEF),--spef $(SPEF)) \
 	  $(if $(filter 4_% 5_% 6_%,$(notdir $(ODB))),--propagated) --rtl-json $(CHECK_RTL_JSON) \
 	  --out $(CHECK_WORK)/stage_balance/$(notdir $(basename $(ODB))).txt
@@ -45,11 +47,11 @@ check-stage-balance:
 # corner of the functional mode; every corner must hold the rule
 SIGNOFF_STA_CORNERS ?= SS TT FF
 check-stage-balance-signoff:
-	$(CHECK_PYTHON) scripts/latency.py --rtl --json $(CHECK_RTL_JSON) --elaborate-only
+	$(CHECK_PYTHON) scripts/latency.py --rtl --design $(CHECK_DESIGN) --json $(CHECK_RTL_JSON) --elaborate-only
 	$(if $(STA),$(CHECK_PYTHON) scripts/stage_balance.py --report $(STA) --rtl-json $(CHECK_RTL_JSON), \
 	  for corner in $(SIGNOFF_STA_CORNERS); do \
 	    echo "stage balance at $$corner"; \
-	    $(CHECK_PYTHON) scripts/stage_balance.py --report build/signoff/psf/timing/func/$$corner/sta.tsv --rtl-json $(CHECK_RTL_JSON) || exit 1; \
+	    $(CHECK_PYTHON) scripts/stage_balance.py --report build/signoff/$(SIGNOFF_NAME)/timing/func/$$corner/sta.tsv --rtl-json $(CHECK_RTL_JSON) || exit 1; \
 	  done)
 
 # ----------------------------------------------------------------------------
@@ -74,14 +76,14 @@ check-floorplan:
 
 check-scan-shift: NETLIST ?= $(CHECK_RESULTS)/6_final.v
 check-scan-shift:
-	$(CHECK_PYTHON) scripts/scan_shift.py $(NETLIST)
+	$(CHECK_PYTHON) scripts/scan_shift.py $(NETLIST) --work $(CHECK_WORK)/scan_shift
 
 check-reset-sim:
-	$(CHECK_PYTHON) scripts/reset_sim.py --rtl
+	$(CHECK_PYTHON) scripts/reset_sim.py --rtl --design $(CHECK_DESIGN) --work $(CHECK_WORK)/reset_sim/rtl
 
 check-reset-sim-netlist: NETLIST ?= $(CHECK_RESULTS)/6_final.v
 check-reset-sim-netlist:
-	$(CHECK_PYTHON) scripts/reset_sim.py --netlist $(NETLIST)
+	$(CHECK_PYTHON) scripts/reset_sim.py --netlist $(NETLIST) --design $(CHECK_DESIGN) --work $(CHECK_WORK)/reset_sim/netlist
 
 # ----------------------------------------------------------------------------
 # Every check on the final database
@@ -115,6 +117,13 @@ ci-signoff:
 	set -o pipefail; signoff run signoff/psf.toml $(if $(CI_CORES),-j $(CI_CORES)) --only $(CI_ONLY) --out build/signoff-ci 2>&1 | tee build/signoff-ci.log
 	! grep -q '^SIGNOFF FAIL' build/signoff-ci.log
 
+# The release 1.1 testbench on the patched copy of the sources
+ci-eco-bench:
+	$(MAKE) --no-print-directory eco-src
+	mkdir -p build
+	set -o pipefail; signoff run signoff/psf_eco.toml $(if $(CI_CORES),-j $(CI_CORES)) --only lock,design,bench --out build/signoff-ci-eco 2>&1 | tee build/signoff-ci-eco.log
+	! grep -q '^SIGNOFF FAIL' build/signoff-ci-eco.log
+
 ci-early:
 	mkdir -p build
 	set -o pipefail; signoff run signoff/psf.toml $(if $(CI_CORES),-j $(CI_CORES)) --early $(CI_ODB) --out build/signoff-early 2>&1 | tee build/signoff-early.log
@@ -126,7 +135,7 @@ ci-floorplan:
 
 # Every step runs, and each is counted. The early run and the floorplan
 # check need the placed database, so they fail unrun when the flow fails.
-CI_STEPS := ci-signoff ci-flow ci-early ci-floorplan check-latency-rtl
+CI_STEPS := ci-signoff ci-eco-bench ci-flow ci-early ci-floorplan check-latency-rtl
 
 ci:
 	@passed=0; failed=0; placed=1; \
