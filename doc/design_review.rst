@@ -211,7 +211,7 @@ case, and the table below lists each with the case that called for it.
        timing
 
 Release 1.1 adds IMPORT_COUNT as an ECO on the 1.0 layout (Ports 6.1 and the
-PSF Block: Release 1.1 Engineering Change, ECO). Before the patch was written,
+PSF Block: Release 1.1 Engineering Change, ECO). Before the patch was settled,
 the register's text and the ECO plan were reviewed in the same way, with the
 requirements, the register text and the plan only. The table below lists the
 faults found.

@@ -116,6 +116,42 @@ delays are set against a reference register clock pin at the mean clock
 arrival, as the budgets of section 6 are defined. These constraints serve to
 time the macro with its netlist and SPEF, flat or as a block.
 
+2.3 Release 1.1 views
+---------------------
+
+Release 1.1 (PSF Block: Release 1.1 Engineering Change) is the 1.0 layout
+with an ECO that adds IMPORT_COUNT. Its ports, pins, pin order, outline and
+abstract are those of release 1.0. ``make handoff`` of the ``eco`` variant
+writes its views into ``build/handoff-eco/``, and its manifest names the
+change. The Liberty views differ from those of release 1.0 in three ways,
+listed below.
+
+.. table:: Liberty views of release 1.1
+
+   ==================  ==============================================================
+   Item                Content
+   ==================  ==============================================================
+   Late library        ``psf_slow.lib`` and ``psf_fast.lib``. Each output arc is not
+                       earlier than the block's late arrival at its corner. Read
+                       with ``read_liberty -max``
+   Early library       ``psf_slow_min.lib`` and ``psf_fast_min.lib``. Each output
+                       arc is not later than the block's early arrival at its
+                       corner. Read with ``read_liberty -min``
+   Output pins         No pin capacitance, because the arcs already carry the
+                       macro's own port wire
+   Area                The die outline, 23,950.3 um\ :sup:`2`
+   ==================  ==============================================================
+
+Both arrivals are timed as the views are written (section 2.2), with the
+5% OCV derates, at each of the model's table loads and at the 10 fF of the
+port limits. A top that reads only the late library times hold with late
+arcs, which is more optimistic than the single arc of release 1.0, so both
+libraries must be read. Input constraints and clock tree paths are those of
+the timing model, as in release 1.0. ``make check-views`` with the arc rule
+(``--early-arrival``) times the block again at both corners and fails on any
+output arc of the early library later than the early arrival, or of the
+late library earlier than the late arrival, at 10 fF.
+
 3. Placement and Pins
 =====================
 
@@ -598,7 +634,7 @@ Run 014 was built by one ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--release
 RUN=014`` from a fresh clone of commit 09878e8 into an empty build folder.
 Sign-off passed 31 checks with the release bars, and three did not apply
 to this block (frozen files, antenna rules and hardened sub-blocks). Its
-figures equal those of run 014, the recorded build of the same design that
+figures equal those of run 013, the recorded build of the same design that
 the release is held to. The block's own checks of latency, filter stage
 balance, SLVT share, the nine floorplan rules, scan shift, reset simulation
 and the views passed as well. The SLVT share is 4.98% of the cells against

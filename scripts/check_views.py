@@ -5,13 +5,20 @@
 """The LEF, both Liberty views, both netlists and the pin order of a hand-off
 folder must name the same signal pins with the same directions and bus
 widths, the LEF outline must be the die of flow/config.mk, and OpenSTA must
-read both Liberty views."""
+read both Liberty views. With --early-arrival, the block is timed at each
+corner as the views were written, and every output arc that the top uses for
+hold must not lie later than the early arrival, nor any arc for setup earlier
+than the late arrival."""
 
 import argparse
+import fnmatch
 import os
 import re
+import shutil
 import subprocess
 import sys
+import tempfile
+import tomllib
 
 VIEWS = {
     "lef": "psf.lef",
@@ -24,6 +31,9 @@ VIEWS = {
 TOP = "psf"
 EPSILON = 0.0005
 DIRECTIONS = ("input", "output", "inout")
+CORNERS = ("slow", "fast")
+TIME_EPSILON = 0.001
+OUTPUT_ARCS = ("rising_edge", "falling_edge")
 
 
 class CheckError(Exception):
@@ -336,6 +346,275 @@ def die_size(config):
 
 
 # ----------------------------------------------------------------------------
+# Output arcs against the block's arrivals
+# ----------------------------------------------------------------------------
+
+TABLE_LINE = re.compile(r"\s*(index_1|values)\s*\(\s*\"([^\"]*)\"\s*\)\s*;?\s*$")
+
+TIMING_TCL = r"""
+foreach file {@LIBRARIES@} { read_liberty $file }
+read_db @ODB@
+read_sdc @SDC@
+set_case_analysis 0 [get_ports scan_en]
+source @LOADS@
+read_spef @SPEF@
+set_propagated_clock [all_clocks]
+set_clock_latency -source 0 [all_clocks]
+
+foreach port [all_outputs] {
+  set row [get_full_name $port]
+  foreach delay {min max} {
+    foreach edge {rise fall} {
+      set path [find_timing_paths -path_delay $delay -${edge}_to $port]
+      lappend row [expr {$path eq "" ? "none" : [get_property [lindex [get_property $path points] end] arrival]}]
+    }
+  }
+  puts "PSF output [join $row]"
+}
+puts "PSF done"
+"""
+
+
+def output_arcs(path):
+    """Clocked arcs of each output pin: timing type and delay tables."""
+    arcs = {}
+    stack = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip():
+                continue
+            group = GROUP.match(line)
+            if group:
+                stack.append({"kind": group.group(1), "name": group.group(2), "attributes": {}, "tables": {}})
+                continue
+            if line.strip() == "}":
+                if not stack:
+                    unparsed(path, number, line)
+                closed = stack.pop()
+                parent = stack[-1] if stack else None
+                if closed["kind"] in ("cell_rise", "cell_fall") and parent and parent["kind"] == "timing":
+                    if "values" not in closed["attributes"]:
+                        raise CheckError(f"{path}:{number}: a {closed['kind']} table without values")
+                    parent["tables"][closed["kind"]] = closed["attributes"]
+                elif closed["kind"] == "timing" and parent and parent["kind"] == "pin":
+                    parent.setdefault("timings", []).append(closed)
+                elif closed["kind"] == "pin" and (closed["attributes"].get("direction")
+                                                  or (parent or {}).get("attributes", {}).get("direction")) == "output":
+                    clocked = [timing for timing in closed.get("timings", [])
+                               if timing["attributes"].get("timing_type") in OUTPUT_ARCS]
+                    capacitance = closed["attributes"].get("capacitance",
+                                                           (parent or {}).get("attributes", {}).get("capacitance", "0"))
+                    try:
+                        arcs[closed["name"]] = {"capacitance": float(capacitance), "timings": clocked}
+                    except ValueError:
+                        raise CheckError(f"{path}: the capacitance of {closed['name']} is {capacitance}")
+                continue
+            table = TABLE_LINE.match(line)
+            if table and stack:
+                try:
+                    stack[-1]["attributes"][table.group(1)] = [float(value) for value in table.group(2).split(",")]
+                except ValueError:
+                    unparsed(path, number, line)
+                continue
+            simple = SIMPLE.match(line)
+            if simple and stack:
+                stack[-1]["attributes"][simple.group(1)] = simple.group(2).strip()
+                continue
+            if COMPLEX.match(line) and stack:
+                continue
+            unparsed(path, number, line)
+    if stack:
+        raise CheckError(f"{path} ends inside {stack[-1]['kind']} {stack[-1]['name']}")
+    return arcs
+
+
+def at_load(path, pin, table, load):
+    values = table["values"]
+    index = table.get("index_1")
+    if index is None:
+        if len(values) != 1:
+            raise CheckError(f"{path}: the arc of {pin} has {len(values)} values and no index")
+        return values[0]
+    if len(index) != len(values):
+        raise CheckError(f"{path}: the arc of {pin} has {len(index)} loads and {len(values)} values")
+    if not index[0] - EPSILON <= load <= index[-1] + EPSILON:
+        raise CheckError(f"{path}: {load:g} fF lies outside the table of {pin}, {index[0]:g} to {index[-1]:g} fF")
+    for x0, x1, y0, y1 in zip(index, index[1:], values, values[1:]):
+        if x0 - EPSILON <= load <= x1 + EPSILON:
+            return y0 + (y1 - y0) * (load - x0) / (x1 - x0)
+    raise CheckError(f"{path}: cannot interpolate the arc of {pin} at {load:g} fF")
+
+
+def output_loads(path, ports):
+    """Load of each output in functional mode, from the first port entry that matches."""
+    with open(path, "rb") as handle:
+        limits = tomllib.load(handle)
+    entries = [entry for entry in limits.get("timing", {}).get("port", [])
+               if "func" in entry.get("modes", []) and "load_ff" in entry]
+    loads = {}
+    for port in ports:
+        found = next((entry for entry in entries if fnmatch.fnmatchcase(port, entry["name"])), None)
+        if found is None:
+            raise CheckError(f"{path} gives no functional load for {port}")
+        loads[port] = float(found["load_ff"])
+    return loads
+
+
+def corner_libraries(config, work):
+    home = os.environ.get("FLOW_HOME")
+    if not home:
+        raise CheckError("FLOW_HOME is not set, so the corner libraries are not known")
+    done = subprocess.run(["make", "--no-print-directory", "-f", os.path.join(home, "Makefile"),
+                           f"DESIGN_CONFIG={os.path.abspath(config)}", f"WORK_HOME={work}/flow",
+                           "print-SLOW_LIB_FILES", "print-FAST_LIB_FILES"],
+                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    found = dict(re.findall(r"^(SLOW|FAST)_LIB_FILES: (.+)$", done.stdout, re.M))
+    if done.returncode or set(found) != {"SLOW", "FAST"}:
+        raise CheckError(f"ORFS gave no library lists: {done.stdout.strip()[-300:]}")
+    files = {"slow": found["SLOW"].split(), "fast": found["FAST"].split()}
+    for name in sum(files.values(), []):
+        if not os.path.isfile(name):
+            raise CheckError(f"missing {name}")
+    return files
+
+
+def start_timing(corner, libraries, args, sdc, loads, work):
+    loads_path = os.path.join(work, f"loads_{corner}.tcl")
+    with open(loads_path, "w") as handle:
+        for port, load in sorted(loads.items()):
+            handle.write(f"set_load -pin_load {load:g} [get_ports {{{port}}}]\n")
+    script = TIMING_TCL
+    for key, value in (("@LIBRARIES@", " ".join(libraries)), ("@ODB@", os.path.abspath(args.odb)),
+                       ("@SDC@", sdc), ("@LOADS@", loads_path), ("@SPEF@", os.path.abspath(args.spef))):
+        script = script.replace(key, "{" + value + "}" if key != "@LIBRARIES@" else value)
+    path = os.path.join(work, f"timing_{corner}.tcl")
+    with open(path, "w") as handle:
+        handle.write(script)
+    log = open(os.path.join(work, f"timing_{corner}.log"), "w")
+    try:
+        process = subprocess.Popen(["openroad", "-exit", "-no_init", "-no_splash", "-threads", str(args.threads), path],
+                                   stdout=log, stderr=subprocess.STDOUT)
+    except FileNotFoundError:
+        raise CheckError("openroad is not on PATH")
+    return process, log
+
+
+def finish_timing(corner, process, log, timeout):
+    try:
+        process.wait(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        process.kill()
+        process.wait()
+        raise CheckError(f"{corner}: openroad ran past {timeout} s on {log.name}")
+    finally:
+        log.close()
+    text = open(log.name).read()
+    lines = [line.split()[1:] for line in text.splitlines() if line.startswith("PSF ")]
+    if process.returncode or ["done"] not in lines:
+        errors = [line.strip()[:200] for line in text.splitlines() if line.startswith("Error")]
+        raise CheckError(f"{corner}: openroad ended without the arrivals (exit {process.returncode}), "
+                         f"see {log.name}: {'; '.join(errors[:2])}")
+    if "STA-1652" in text:
+        raise CheckError(f"{corner}: the SPEF leaves nets without their inner nodes (STA-1652), see {log.name}")
+    arrivals = {}
+    for words in lines:
+        if words == ["done"]:
+            continue
+        if words[0] != "output" or len(words) != 6:
+            raise CheckError(f"{corner}: cannot read the line 'PSF {' '.join(words)[:80]}' in {log.name}")
+        if "none" in words[2:]:
+            raise CheckError(f"{corner}: no timed path reaches {words[1]}")
+        try:
+            arrivals[words[1]] = dict(zip(("early rise", "early fall", "late rise", "late fall"),
+                                          (float(value) for value in words[2:])))
+        except ValueError:
+            raise CheckError(f"{corner}: cannot read the arrivals of {words[1]} in {log.name}")
+    if not arrivals:
+        raise CheckError(f"{corner}: openroad timed no output, see {log.name}")
+    return arrivals
+
+
+def compare_arcs(path, arcs, arrivals, loads, timing):
+    """Worst margin and the arcs beyond it, early (hold) or late (setup)."""
+    if set(arcs) != set(arrivals):
+        raise CheckError(f"{path} and the block differ in their outputs: {sorted(set(arcs) ^ set(arrivals))[:5]}")
+    worst = None
+    beyond = []
+    for pin, found in sorted(arcs.items()):
+        if not found["timings"]:
+            raise CheckError(f"{path}: the output {pin} has no clocked arc")
+        for arc in found["timings"]:
+            for table, edge in (("cell_rise", "rise"), ("cell_fall", "fall")):
+                if table not in arc["tables"]:
+                    raise CheckError(f"{path}: an arc of {pin} has no {table}")
+                # The top looks the arc up at its load and the pin's own capacitance
+                value = at_load(path, pin, arc["tables"][table], loads[pin] + found["capacitance"])
+                arrival = arrivals[pin][f"{timing} {edge}"]
+                margin = arrival - value if timing == "early" else value - arrival
+                entry = (margin, pin, edge, value, arrival)
+                if worst is None or margin < worst[0]:
+                    worst = entry
+                if margin < -TIME_EPSILON:
+                    beyond.append(entry)
+    return worst, beyond
+
+
+def arrival_rule(args, paths):
+    for option, path in (("--odb", args.odb), ("--spef", args.spef), ("--sdc", args.sdc), ("--limits", args.limits)):
+        if not path:
+            raise CheckError(f"--early-arrival needs {option}")
+        if not os.path.isfile(path):
+            raise CheckError(f"missing {path}")
+    text = open(args.sdc).read()
+    if not re.search(r"^set_timing_derate\b.*-early", text, re.M):
+        raise CheckError(f"{args.sdc} sets no early derate")
+    work = tempfile.mkdtemp(prefix="check_views_")
+    sdc = os.path.join(work, "views.sdc")
+    with open(sdc, "w") as handle:
+        handle.writelines(line + "\n" for line in text.splitlines() if not line.startswith("set_driving_cell "))
+
+    # Libraries read at the top for each analysis
+    hold = {corner: paths[f"{corner}_min"] if os.path.isfile(paths[f"{corner}_min"]) else paths[corner]
+            for corner in CORNERS}
+    setup = {corner: paths[corner] for corner in CORNERS}
+    arcs = {(corner, role): output_arcs(path) for corner in CORNERS
+            for role, path in (("hold", hold[corner]), ("setup", setup[corner]))}
+    loads = output_loads(args.limits, arcs[(CORNERS[0], "setup")])
+
+    libraries = corner_libraries(args.config, work)
+    sessions = {corner: start_timing(corner, libraries[corner], args, sdc, loads, work) for corner in CORNERS}
+    failures = []
+    summary = []
+    try:
+        arrivals = {corner: finish_timing(corner, *sessions[corner], args.timeout) for corner in CORNERS}
+    finally:
+        for process, log in sessions.values():
+            if process.poll() is None:
+                process.kill()
+                process.wait()
+            log.close()
+
+    for corner in CORNERS:
+        for role, timing, words in (("hold", "early", "later than the early arrival"),
+                                    ("setup", "late", "earlier than the late arrival")):
+            path = hold[corner] if role == "hold" else setup[corner]
+            worst, beyond = compare_arcs(path, arcs[(corner, role)], arrivals[corner], loads, timing)
+            margin, pin, edge, value, arrival = worst
+            line = (f"{corner}: {role} arcs of {os.path.basename(path)}, worst margin {margin:+.1f} ps at {pin} {edge} "
+                    f"(arc {value:.1f} ps, {timing} arrival {arrival:.1f} ps at {loads[pin]:g} fF)")
+            print(line)
+            summary.append(f"{corner} {role} {margin:+.1f} ps")
+            if beyond:
+                count = f"1 output arc of {os.path.basename(path)} is" if len(beyond) == 1 else \
+                    f"{len(beyond)} output arcs of {os.path.basename(path)} are"
+                failures.append(f"{corner}: {count} {words}, worst {pin} {edge} by {-margin:.1f} ps")
+    if failures:
+        raise CheckError("; ".join(failures))
+    shutil.rmtree(work)
+    return summary
+
+
+# ----------------------------------------------------------------------------
 # Agreement
 # ----------------------------------------------------------------------------
 
@@ -373,6 +652,13 @@ def main():
     parser.add_argument("folder", help="hand-off folder, e.g. build/handoff")
     parser.add_argument("--config", default="flow/config.mk")
     parser.add_argument("--timeout", type=int, default=300)
+    parser.add_argument("--early-arrival", action="store_true",
+                        help="time the block at each corner and hold every output arc to its arrivals")
+    parser.add_argument("--odb", help="routed database, with --early-arrival")
+    parser.add_argument("--spef", help="parasitics of the routed database, with --early-arrival")
+    parser.add_argument("--sdc", help="final constraints of the flow, with --early-arrival")
+    parser.add_argument("--limits", default="signoff/psf.limits.toml", help="output loads, with --early-arrival")
+    parser.add_argument("--threads", type=int, default=2, help="openroad threads for each corner")
     args = parser.parse_args()
 
     try:
@@ -380,13 +666,16 @@ def main():
         missing = [path for path in [*paths.values(), args.config] if not os.path.isfile(path)]
         if missing:
             raise CheckError("missing " + ", ".join(missing))
+        early = {f"{corner}_min": os.path.join(args.folder, f"psf_{corner}_min.lib") for corner in CORNERS}
+        extra = [key for key, path in early.items() if args.early_arrival and os.path.isfile(path)]
+        paths.update(early)
 
         lef, supplies, size = read_lef(paths["lef"])
         if sorted(supplies.items()) != [("VDD", "POWER"), ("VSS", "GROUND")]:
             raise CheckError(f"LEF supply pins are {supplies}, expected VDD POWER and VSS GROUND")
         views = [lef]
-        for corner in ("slow", "fast"):
-            liberty, set_aside = read_liberty(paths[corner], f"{corner} Liberty", supplies)
+        for corner in ("slow", "fast", *extra):
+            liberty, set_aside = read_liberty(paths[corner], f"{corner.replace('_min', ' early')} Liberty", supplies)
             views.append(liberty)
         views.append(read_netlist(paths["netlist"], "netlist"))
         views.append(read_netlist(paths["physical"], "physical netlist"))
@@ -410,8 +699,10 @@ def main():
             raise CheckError(f"the LEF outline is {size[0]:.3f} x {size[1]:.3f} um, "
                              f"the die in {args.config} {die[0]:.3f} x {die[1]:.3f} um")
 
-        for corner in ("slow", "fast"):
+        for corner in ("slow", "fast", *extra):
             load_liberty(paths[corner], args.timeout)
+
+        summary = arrival_rule(args, paths) if args.early_arrival else []
     except CheckError as error:
         print(f"FAIL views: {error}")
         return 1
@@ -422,7 +713,9 @@ def main():
     bits = sum(len(bits) for _, bits in lef.ports.values())
     print(f"PASS views: {len(lef.ports)} ports, {bits} signal pins agree in the LEF, both Liberty views, "
           f"both netlists and the pin order; outline {size[0]:.3f} x {size[1]:.3f} um; OpenSTA reads both "
-          f"Liberty views; set aside in Liberty as supply pins: {', '.join(set_aside) or 'none'}")
+          f"Liberty views; set aside in Liberty as supply pins: {', '.join(set_aside) or 'none'}"
+          + (f"; early Liberty views: {', '.join(os.path.basename(paths[key]) for key in extra) or 'none'}; "
+             f"output arcs within the block's arrivals, worst margins {', '.join(summary)}" if args.early_arrival else ""))
     return 0
 
 

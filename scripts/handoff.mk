@@ -4,7 +4,11 @@
 
 SHELL := /bin/bash
 
-HANDOFF         := build/handoff
+HANDOFF         ?= build/handoff
+HANDOFF_CHANGE  ?= none, release 1.0
+
+# Release 1.1 adds an early library of each corner for hold at the top.
+HANDOFF_EARLY_LIBS ?=
 HANDOFF_CORNERS := slow fast
 HANDOFF_MODES   := func shift
 RUN             ?= unrecorded
@@ -41,7 +45,7 @@ handoff:
 
 # Layout, abstract, timing models and parasitics
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/psf.gds
-	cp $(RESULTS)/psf.lef $(RESULTS)/psf_slow.lib $(RESULTS)/psf_fast.lib $(HANDOFF)/
+	cp $(RESULTS)/psf.lef $(RESULTS)/psf_slow.lib $(RESULTS)/psf_fast.lib $(addprefix $(RESULTS)/,$(HANDOFF_EARLY_LIBS)) $(HANDOFF)/
 	cp $(RESULTS)/6_final.spef $(HANDOFF)/psf.spef
 
 # Manifest
@@ -54,6 +58,7 @@ handoff:
 	  echo "Variant   $(FLOW_VARIANT)"; \
 	  echo "Commit    $$commit"; \
 	  echo "Run       $(RUN)"; \
+	  echo "Change    $(HANDOFF_CHANGE)"; \
 	  echo "Database  $(patsubst $(CURDIR)/%,%,$(RESULTS))/6_final.odb"; \
 	  echo ""; \
 	  printf '%-22s %-44s %s\n' File View "Corner or mode"; \
@@ -63,6 +68,9 @@ handoff:
 	  printf '%-22s %-44s %s\n' psf_physical.v "Netlist with taps, fillers, decaps, supply" ""; \
 	  printf '%-22s %-44s %s\n' psf_slow.lib "Timing model" "SS, $$(pvt $(HANDOFF)/psf_slow.lib)"; \
 	  printf '%-22s %-44s %s\n' psf_fast.lib "Timing model" "FF, $$(pvt $(HANDOFF)/psf_fast.lib)"; \
+	  for lib in $(HANDOFF_EARLY_LIBS); do \
+	    printf '%-22s %-44s %s\n' $$lib "Timing model, early arcs for hold" "$$(pvt $(HANDOFF)/$$lib)"; \
+	  done; \
 	  printf '%-22s %-44s %s\n' psf.spef "Parasitics" "SS, TT and FF"; \
 	  for mode in $(HANDOFF_MODES); do \
 	    printf '%-22s %-44s %s\n' psf_$${mode}_slow.sdc "Constraints" "$$mode at SS"; \
@@ -90,6 +98,15 @@ handoff:
 	  echo ""; \
 	  echo "The timing models name their libraries psf_slow and psf_fast and their"; \
 	  echo "cell psf. They list VDD and VSS as input pins without arcs."; \
+	  if [ -n "$(HANDOFF_EARLY_LIBS)" ]; then \
+	    echo ""; \
+	    echo "Each corner has a late library (psf_slow.lib, psf_fast.lib), whose output"; \
+	    echo "arcs are not earlier than the block's late arrival, and an early one"; \
+	    echo "(psf_slow_min.lib, psf_fast_min.lib), whose output arcs are not later than"; \
+	    echo "its early arrival. Read the first with read_liberty -max and the second"; \
+	    echo "with -min. A top that reads the late library alone times hold with late"; \
+	    echo "arcs. The area of both is the die outline."; \
+	  fi; \
 	} > $(HANDOFF)/psf_manifest.txt
 	@echo "make handoff: $(HANDOFF) holds $$(ls $(HANDOFF) | wc -l) files of variant $(FLOW_VARIANT)"
 
@@ -98,4 +115,4 @@ handoff:
 # ----------------------------------------------------------------------------
 
 check-views:
-	python3 scripts/check_views.py $(HANDOFF) --config flow/config.mk
+	python3 scripts/check_views.py $(HANDOFF) --config flow/config.mk $(VIEWS_ARGS)
