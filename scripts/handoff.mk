@@ -69,7 +69,8 @@ handoff:
 	  printf '%-22s %-44s %s\n' psf_slow.lib "Timing model" "SS, $$(pvt $(HANDOFF)/psf_slow.lib)"; \
 	  printf '%-22s %-44s %s\n' psf_fast.lib "Timing model" "FF, $$(pvt $(HANDOFF)/psf_fast.lib)"; \
 	  for lib in $(HANDOFF_EARLY_LIBS); do \
-	    printf '%-22s %-44s %s\n' $$lib "Timing model, early arcs for hold" "$$(pvt $(HANDOFF)/$$lib)"; \
+	    case $$lib in *slow*) corner=SS;; *) corner=FF;; esac; \
+	    printf '%-22s %-44s %s\n' $$lib "Timing model, early arcs for hold" "$$corner, $$(pvt $(HANDOFF)/$$lib)"; \
 	  done; \
 	  printf '%-22s %-44s %s\n' psf.spef "Parasitics" "SS, TT and FF"; \
 	  for mode in $(HANDOFF_MODES); do \

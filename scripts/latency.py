@@ -123,7 +123,8 @@ def run_yosys(commands, log_path, timeout):
 def elaborate_rtl(design_path, json_path, timeout):
     with open(design_path) as handle:
         design = json.load(handle)
-    base = os.path.dirname(os.path.abspath(design_path))
+    # Paths in design.json count from the project's root, as sign-off reads them.
+    base = ROOT
     files = [os.path.join(base, name) for name in design["files"]]
     missing = [name for name in files if not os.path.exists(name)]
     if missing:

@@ -57,7 +57,8 @@ def sources(args, work):
         return cell_models.write_models(os.path.join(work, "cells")) + [model, args.netlist], []
     with open(args.design) as handle:
         design = json.load(handle)
-    base = os.path.dirname(os.path.abspath(args.design))
+    # Paths in design.json count from the project's root, as sign-off reads them.
+    base = ROOT
     files = [os.path.join(base, name) for name in design["files"]]
     missing = [name for name in files if not os.path.exists(name)]
     if missing:

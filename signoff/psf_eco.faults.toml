@@ -8,8 +8,9 @@
 # block's early arrival.
 [[fault]]
 name    = "views_fast_hold_arc_late"
-needs   = ["build/handoff-eco/psf_fast_min.lib", "build/flow/results/asap7/psf/eco/6_final.odb",
-           "build/flow/results/asap7/psf/eco/6_final.spef", "build/flow/results/asap7/psf/eco/6_final.sdc"]
+needs   = ["build/handoff-eco/psf_fast_min.lib", "build/handoff-eco/psf.v", "build/handoff-eco/psf_physical.v",
+           "build/flow/results/asap7/psf/eco/6_final.odb", "build/flow/results/asap7/psf/eco/6_final.spef",
+           "build/flow/results/asap7/psf/eco/6_final.sdc"]
 build   = '''
 before=$(md5sum < build/handoff-eco/psf_fast_min.lib)
 perl -0pi -e 's/(pin\("imp_ready"\) \{.*?cell_fall\(\w+\) \{\s*index_1\("[^"]*"\);\s*values\(")([^"]+)/$1 . join(",", map { sprintf("%.5f", $_ + 40) } split(\/,\/, $2))/se' build/handoff-eco/psf_fast_min.lib
