@@ -86,7 +86,14 @@ same build folder and takes these steps:
 6. The new cells are legalized with every other cell locked, and the script
    stops if any other cell moved.
 7. Global routing is incremental, and only nets whose pins changed lose
-   their wires before detailed routing. Every other wire stays.
+   their wires before detailed routing (``eco/route.tcl``). Every other net
+   is held for the router as a special net, with its shapes near the
+   changed nets as obstacles, as the 1.0 ECO stage does. The router cannot
+   move a held wire, so a round stops after six iterations, and the nets
+   that its violation markers name join the next round, up to five rounds.
+   Pin access is computed again in a session of its own between rounds,
+   because the router drops the access points of pins that it found
+   without a net, which a held net's pins are.
 8. The fill stage of the flow runs ``flow/eco.tcl`` as in release 1.0, which
    extracts the block, times it at both corners, and repairs any miss by
    threshold swaps, sizing and a local reroute, recording each change. The

@@ -26,7 +26,10 @@ empty build folder. It gave SIGNOFF PASS (31 checks passed, 3 not
 applicable) in both modes at every corner, with the outline goal and the
 release bars, every own check passed on its routed database, and
 `make handoff` wrote the hand-off set with its manifest.
-[signoff/pending](signoff/pending) is empty. CI passed at 09878e8.
+[signoff/pending](signoff/pending) holds no row of release 1.0. CI passed
+at 09878e8. Sign-off of release 1.0 on the same build folder with the
+configuration as it now stands, shared with release 1.1, gave SIGNOFF PASS
+again with record 17 of 17 (run record 015).
 
 The release is held to the record of run 013
 ([record](runs/013-closure-record.rst)), one `make signoff NUM_CORES=8
@@ -35,11 +38,30 @@ commit that changes the design or the flow. `signoff` refuses `--release`
 and `--record` in one run ("CI and releases compare figures with the
 record; write it in a run of your own"), so the record and the release are
 two clean builds of the same design. They gave the same figures, and the
-routed netlists are the same file. The commits after 09878e8 change
-documents only.
+routed netlists are the same file. The commits from 09878e8 to 0b4452c
+change documents only. The later ones add release 1.1 and leave the 1.0
+RTL, testbench and flow as they are, while the sign-off configuration is
+split into a shared part and the own checks read the design file of either
+release.
 
 Power, IR drop and the slack of paths at the SRAMs rest on the kit's
 typical-only SRAM view and are estimates.
+
+**Release 1.1 is not released.** It adds the read-only register
+IMPORT_COUNT ([interface, section 6.1](doc/interface.rst)) as an ECO on the
+routed 1.0 database ([plan](doc/eco.rst)): patches in `eco/` that `make`
+applies to a copy of the 1.0 sources, a script that edits the 1.0 database
+as the flow variant `eco`, and its own sign-off configuration
+`signoff/psf_eco.toml` with a frozen table and goals derived from the patch.
+Run 015 ([record](runs/015-eco-import-count.rst)) built it on the build
+folder of run 014 from the scripts of b99e186 and the commits after it. Its
+testbench, coverage, mutants, gate-level simulation, equivalence, timing,
+clocks, power and drop passed, as did every own check, but sign-off failed
+on routing (121 router violations, 21 shorts), LVS (14 shorts) and DRC
+(10 corner-spacing faults), all around the new cells, and on the goal of
+rerouted nets (669 against 560). These stand in
+[signoff/pending](signoff/pending). No release run of 1.1 from a fresh
+clone has been made, and there is no tag `v1.1`.
 
 **RTL freeze** is declared at commit 35a5185 (run record
 [005](runs/005-release.rst)). The die outline is fixed with it at
@@ -70,6 +92,19 @@ report, a review or a failing test.
 | Floorplan and scan rules | 9 rules | all 9 hold on the routed database | 014 | 09878e8 |
 | Hand-off views | agree with each other | 26 ports and 838 signal pins agree in the LEF, both Liberty views, both netlists and the pin order | 014 | 09878e8 |
 
+The figures of the 1.1 build (run 015, not signed off) are given below.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Testbench, twelve runs with `import_count` | BENCH PASS | pass, and on the synthesized and routed netlists (`gatesim`, 24 of 24) | 015 |
+| Coverage, mutants | as 1.0 | 100% of 603 lines, 223 of 225 branches; 29 of 30 mutants, 19 of 20 in control (the survivors of 1.0) | 015 |
+| ECO size | goals derived from the patch | 305 cells added (at most 318), 119 removed (at most 175), 0 moved; 669 nets rerouted (at most 560, missed) | 015 |
+| ECO run time | at most 45 min | 29.4 min (edit 0.2, four routing rounds 21.4, pin access 5.3, ECO stage 2.5) | 015 |
+| Setup, hold | no violation | +15.9 ps (func SS), +7.8 ps (FF) | 015 |
+| Filter stage balance | within 80 ps | 65.8, 61.8, 76.3 ps at SS, TT, FF | 015 |
+| Routing, DRC, LVS | clean | 121 router violations and 21 shorts, 10 DRC faults, 14 LVS shorts (open) | 015 |
+| Hand-off views | not optimistic for hold | early and late library per corner; every output arc within the block's arrivals (`make check-views` with the arc rule) | 015 |
+
 ### Closed
 
 - The scan-enable tree is built after the stitch along the placement and
@@ -82,11 +117,20 @@ report, a review or a failing test.
 - The clock skew of run 009 was traced to the replay-word gate, which now
   gets a stronger gate (run records 009 and 013).
 
+- The ECO stage's repair path met its first real miss in run 015: a new
+  scan link at -3.8 ps of hold at FF, repaired with two hold buffers and
+  four rerouted nets to +7.8 ps without a whole-block reroute. Sign-off then
+  found routing faults in the same area (below).
+
 ### Open
 
-- The ECO stage's repair path has not been proven on a real miss. A planted
-  miss on run 009's routed block, repaired with 189 hold buffers, routed 371
-  nets and stopped with 3 routing violations (run record 009).
+- Release 1.1: the ECO's routing holds the 1.0 nets as special-net
+  obstacles, and the router does not judge every rule against them, so the
+  routed 1.1 block has shorts and spacing faults around the new cells. The
+  next step is a routing round driven by `drt::check_drc` of the whole block
+  against its 1.0 markers (run record 015, section 4). The goal of rerouted
+  nets was derived without the nets of the removed gates. Then a record run
+  and a release run of 1.1 from a fresh clone remain.
 - The tree is balanced on an M5 wire model, while its routed wire lies
   mostly on M2 to M4. Branch means within 29 ps of each other at placement
   became 66.1 ps of register skew routed at SS. The global router left the
@@ -108,14 +152,16 @@ Verilator 5, Icarus Verilog and KLayout, and Python 3.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command of CI (`.ci/run` calls it): lock, design, bench, coverage and mutants, the flow through global placement and the scan stitch with its checks, the early sign-off run, the floorplan and latency checks |
+| `make ci` | The test command of CI (`.ci/run` calls it): lock, design, bench, coverage and mutants, the 1.1 bench on the patched copy, the flow through global placement and the scan stitch with its checks, the early sign-off run, the floorplan and latency checks |
 | `make bench` | The testbench on the RTL through `signoff` |
 | `make synth`, `make floorplan`, `make place` | The flow to each stage, one database per stage under `build/flow` |
 | `make cts`, `make route`, `make finish` | The back end to GDS; the route stage ends with the ECO stage (`flow/eco.tcl`) ahead of the fill cells, and the final report stage begins with the hold swaps (`flow/eco_hold.tcl`) |
 | `make views` | Liberty views at SS and FF and the abstract LEF of the routed block, each corner in a session of its own |
 | `make handoff` | The hand-off set in `build/handoff`: GDS, LEF, netlists with and without physical cells, Liberty at SS and FF, SPEF, the SDC of each mode at SS and FF, the pin order and a manifest |
 | `make check-views` | The views of `build/handoff` name the same pins with the same directions and widths, the LEF outline is the die, and OpenSTA reads both Liberty views |
-| `make signoff` | The whole block from a clean checkout to GDS with its views and hand-off set, then `signoff run signoff/psf.toml` and the block's own checks; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` holds the build to it; `RUN=NNN` names the run in the manifest |
+| `make signoff` | Release 1.0 from a clean checkout to GDS with its views and hand-off set, then release 1.1 as the ECO on it with its own views (`build/handoff-eco`), then `signoff run` of `signoff/psf.toml` and `signoff/psf_eco.toml` and the block's own checks on both routed databases; `SIGNOFF_ARGS=--record` writes `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` holds the build to it; `RUN=NNN` names the run in the manifests |
+| `make eco` | Release 1.1: the patched copy of the sources (`make eco-src`), its synthesis, the edit of the 1.0 database (`eco/eco.tcl`, `eco/route.tcl`) and the fill and finish stages with the ECO stage of 1.0, in the variant `eco` |
+| `make eco-picture` | The routed 1.1 block with the ECO's new cells marked |
 | `make clock-report`, `make picture`, `make congestion` | Insertion delay and skew at each corner, the layout picture and the congestion picture of a database |
 | `python3 scripts/timing_excerpt.py build/signoff/psf` | The worst setup and hold path of each mode and corner of a sign-off run |
 | `python3 scripts/integration_figures.py build` | Every figure of the integration notes that a build sets, by section and table, from the flow results, the hand-off views and the sign-off report; `--signoff DIR` names another sign-off folder |
