@@ -91,9 +91,14 @@ same build folder and takes these steps:
    changed nets as obstacles, as the 1.0 ECO stage does. The router cannot
    move a held wire, so a round stops after six iterations, and the nets
    that its violation markers name join the next round, up to five rounds.
-   Pin access is computed again in a session of its own between rounds,
-   because the router drops the access points of pins that it found
-   without a net, which a held net's pins are.
+   The router does not judge every rule against a held net's shapes, so
+   after each round ``eco/check.tcl`` checks the whole block with every
+   net regular (``drt::check_drc``) against the markers of the same check
+   on the 1.0 block, and the nets of each new marker join the next round.
+   Pin access is computed again in that session, because the router drops
+   the access points of pins that it found without a net, which a held
+   net's pins are, and ``pin_access`` run in a routing session left the
+   router with every net of the block.
 8. The fill stage of the flow runs ``flow/eco.tcl`` as in release 1.0, which
    extracts the block, times it at both corners, and repairs any miss by
    threshold swaps, sizing and a local reroute, recording each change. The

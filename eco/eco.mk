@@ -62,7 +62,7 @@ eco-synth: eco-src
 # constraints in the same build folder. Each step keeps a hash of its inputs
 # beside its result and runs again only when that hash changes.
 ECO_EDIT_INPUTS   = $(BASE_RESULTS)/6_final.odb $(BASE_RESULTS)/6_final.sdc $(BASE_RESULTS)/5_1_grt.sdc \
-                    $(ECO_RESULTS)/eco_cones.txt eco/eco.tcl eco/route.tcl eco/pin_access.tcl flow/eco.tcl \
+                    $(ECO_RESULTS)/eco_cones.txt eco/eco.tcl eco/route.tcl eco/check.tcl flow/eco.tcl \
                     eco/config.mk flow/config.mk
 ECO_FINISH_INPUTS = $(ECO_RESULTS)/5_2_route.odb flow/eco.tcl flow/extract.tcl flow/corner_slack.tcl \
                     flow/final_setup.tcl flow/eco_hold.tcl flow/final_report.tcl eco/config.mk flow/config.mk
@@ -87,13 +87,13 @@ eco-edit: eco-synth
 	  for round in 1 2 3 4 5; do \
 	    PSF_ECO_ROUND=$$round PSF_ECO_ROUTE_IN=$$input PSF_ECO_ROUTE_OUT=$(ECO_RESULTS)/5_0_eco_routed_$$round.odb \
 	      $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=5_0_eco_route_$$round; \
-	    if [ "$$(cat $(ECO_RESULTS)/5_0_eco_route.status)" = 0 ]; then break; fi; \
-	    if [ $$round = 5 ]; then echo "make eco-edit: routing violations left after five rounds"; exit 1; fi; \
-	    PSF_ECO_ROUTE_IN=5_0_eco_routed_$$round.odb PSF_ECO_ROUTE_OUT=$(ECO_RESULTS)/5_0_eco_access_$$round.odb \
-	      $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/pin_access.tcl RUN_LOG_NAME_STEM=5_0_eco_access_$$round; \
-	    input=5_0_eco_access_$$round.odb; \
+	    PSF_ECO_ROUND=$$round PSF_ECO_ROUTE_IN=5_0_eco_routed_$$round.odb PSF_ECO_ROUTE_OUT=$(ECO_RESULTS)/5_0_eco_checked_$$round.odb \
+	      $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/check.tcl RUN_LOG_NAME_STEM=5_0_eco_check_$$round; \
+	    if [ "$$(cat $(ECO_RESULTS)/5_0_eco_route.status)" = 0 ] && [ "$$(cat $(ECO_RESULTS)/5_0_eco_check.status)" = 0 ]; then break; fi; \
+	    if [ $$round = 5 ]; then echo "make eco-edit: routing faults left after five rounds"; exit 1; fi; \
+	    input=5_0_eco_checked_$$round.odb; \
 	  done; \
-	  cp $(ECO_RESULTS)/5_0_eco_routed_$$round.odb $(ECO_RESULTS)/5_2_route.odb; \
+	  cp $(ECO_RESULTS)/5_0_eco_checked_$$round.odb $(ECO_RESULTS)/5_2_route.odb; \
 	  $(call eco_hash,$(ECO_EDIT_INPUTS)) > $(ECO_RESULTS)/5_2_route.odb.inputs; \
 	fi
 

@@ -82,10 +82,15 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
-# Fillers and global routing state
+# Fillers, routing check and global routing state
 # ----------------------------------------------------------------------------
 
 remove_fillers
+
+# Markers of the router's check on the 1.0 block, which eco/check.tcl
+# compares each routing round with
+drt::check_drc -output_file $::env(REPORTS_DIR)/5_0_eco_start_check.rpt
+
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 

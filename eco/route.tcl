@@ -135,11 +135,8 @@ if {![design_is_routed]} {
 # Markers
 # ----------------------------------------------------------------------------
 
-# The router drops the preferred access points of pins that it finds without
-# a net, which a held net's pins are while it routes. A held net routed in
-# the next round needs them (DRT-0218), so eco.mk computes pin access again
-# in a session of its own between rounds: run in this one, pin_access left
-# the router with every net of the block.
+# The nets of the router's own markers join the next round. eco/check.tcl
+# then checks the whole block in a session of its own.
 set markers {}
 if {[file exists $drc_report]} {
   set report [open $drc_report]

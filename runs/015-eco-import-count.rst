@@ -274,3 +274,49 @@ Chain 5, which took the new registers, grew from 891 to 907 flip-flops.
 Sign-off of release 1.0 on the same build folder, with the shared
 configuration file, gave ``SIGNOFF PASS psf: 31 passed`` with record 17 of
 17.
+
+6. Second Routing Attempt
+=========================
+
+The routing faults of section 4 come from rules that the router does not
+judge against held shapes. The second attempt (``eco/check.tcl``) checks
+the whole block after each round in a session of its own, with every net
+regular, and compares the markers with those of the same check on the 1.0
+block after its fillers are removed (550 markers, where sign-off finds
+none). The nets of each new marker join the next round. The attempt ran
+from the committed scripts on the same build folder:
+
+.. table:: Rounds of the second attempt
+
+   =====  ===========  ================================  ==============================
+   Round  Nets routed  Router's own markers              New markers of the check
+   =====  ===========  ================================  ==============================
+   1      530          18 (15 more nets)                 155 (91 more nets)
+   2      636          0                                 85 (67 more nets), 76 of them
+                                                         corner spacing, 3 shorts
+   3      704          0                                 67 (49 more nets), 55 of them
+                                                         corner spacing, 2 shorts
+   =====  ===========  ================================  ==============================
+
+Each round took 5.5 to 6.9 minutes of routing and 3.4 to 3.5 minutes of
+check and pin access, and the check of the 1.0 block added 1.6 minutes to
+the edit.
+
+The attempt was stopped there, because the session's time ran out before
+it could reach the ECO stage, the finish stage and sign-off. The new
+markers fell from 155 to 85 and 67 in three rounds, mostly corner spacing against
+held nets, so the check finds what the router misses, but the rounds had
+not converged, and each adds nets to the reroute. The goal of rerouted
+nets is missed in either attempt, and the run time of five such rounds
+would pass the 45 minutes of its goal. Not run for this attempt: the ECO
+stage, the finish stage, the views and sign-off.
+
+7. Open
+=======
+
+* Routing of the ECO is not clean (``signoff/pending``). A third attempt
+  could hold the 1.0 nets as routing obstructions rather than special
+  wires, so that the router applies its spacing rules to them, or reroute
+  the nets of a window around each new cell in one round.
+* ``nets_rerouted`` missed its goal of 560 in run 015 (669).
+* Release 1.1 has no record run and no release run from a fresh clone.

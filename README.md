@@ -54,7 +54,7 @@ applies to a copy of the 1.0 sources, a script that edits the 1.0 database
 as the flow variant `eco`, and its own sign-off configuration
 `signoff/psf_eco.toml` with a frozen table and goals derived from the patch.
 Run 015 ([record](runs/015-eco-import-count.rst)) built it on the build
-folder of run 014 from the scripts of b99e186 and the commits after it. Its
+folder of run 014 from the scripts of b99e186 and the commits up to 050af38. Its
 testbench, coverage, mutants, gate-level simulation, equivalence, timing,
 clocks, power and drop passed, as did every own check, but sign-off failed
 on routing (121 router violations, 21 shorts), LVS (14 shorts) and DRC
@@ -126,11 +126,14 @@ The figures of the 1.1 build (run 015, not signed off) are given below.
 
 - Release 1.1: the ECO's routing holds the 1.0 nets as special-net
   obstacles, and the router does not judge every rule against them, so the
-  routed 1.1 block has shorts and spacing faults around the new cells. The
-  next step is a routing round driven by `drt::check_drc` of the whole block
-  against its 1.0 markers (run record 015, section 4). The goal of rerouted
-  nets was derived without the nets of the removed gates. Then a record run
-  and a release run of 1.1 from a fresh clone remain.
+  routed 1.1 block has shorts and spacing faults around the new cells. A
+  second attempt, now in the flow, checks the whole block after each round
+  with `drt::check_drc` against the 1.0 block's markers and routes the nets
+  of new markers again: 155, 85 and 67 new markers after three rounds, when
+  it was stopped for time, so it had not converged (run record 015,
+  section 6). The goal of rerouted nets was derived without the nets of the
+  removed gates. A record run and a release run of 1.1 from a fresh clone
+  remain.
 - The tree is balanced on an M5 wire model, while its routed wire lies
   mostly on M2 to M4. Branch means within 29 ps of each other at placement
   became 66.1 ps of register skew routed at SS. The global router left the
