@@ -65,9 +65,12 @@ build folder of run 014, whose 1.0 database is the ECO's start, then the
 1.1 views and hand-off set and ``make signoff-eco SIGNOFF_ARGS=--record``.
 The scripts were brought to their committed form over several attempts on
 the same database, each stopped at the first fault, as section 3 tells. The
-edit that this record reports ran its first three routing rounds with the
-scripts of ``15956fa`` and its fourth with the marker filter of the next
-commit, which left a special net (VSS) out of the fourth round by hand.
+edit that this record reports ran its first three routing rounds from
+``make eco-edit`` with the scripts of ``15956fa`` less that commit's filter
+of special nets among the marker nets, and stopped at the limit of three
+rounds that it then had. The fourth round ran by hand from the script of
+``15956fa``, after VSS was taken out of the net list by hand. The finish
+stage then ran from ``make eco-finish``.
 
 The edit (``5_0_eco_edit.rpt``) printed::
 
@@ -104,9 +107,11 @@ held ones:
 Pin access between the rounds took 1.7 to 1.8 minutes a round.
 
 The ECO stage of release 1.0 (``flow/eco.tcl``) then found a real miss on
-the extracted block, a scan link from the last new register into the
-filter 4 flip-flop that the chain returns to, and repaired it without a
-whole-block reroute::
+the extracted block, -3.8 ps of hold at FF near the new registers, and
+repaired it without a whole-block reroute, with two hold buffers on the
+output net of ``u_csr.import_count[15]`` and on net ``_05264_`` (its
+change report lists the four rerouted nets). The path itself was not
+reported::
 
    routed, extracted: setup 15.9 ps, hold -3.8 ps, 0 slew and 0 capacitance misses
    step 1: 0 cells to SLVT for setup, 0 cells to LVT for hold, 0 drivers to SLVT for slew

@@ -117,8 +117,8 @@ The figures of the 1.1 build (run 015, not signed off) are given below.
 - The clock skew of run 009 was traced to the replay-word gate, which now
   gets a stronger gate (run records 009 and 013).
 
-- The ECO stage's repair path met its first real miss in run 015: a new
-  scan link at -3.8 ps of hold at FF, repaired with two hold buffers and
+- The ECO stage's repair path met its first real miss in run 015: -3.8 ps
+  of hold at FF near the new registers, repaired with two hold buffers and
   four rerouted nets to +7.8 ps without a whole-block reroute. Sign-off then
   found routing faults in the same area (below).
 
