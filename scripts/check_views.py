@@ -20,6 +20,8 @@ import sys
 import tempfile
 import tomllib
 
+import integration_figures
+
 VIEWS = {
     "lef": "psf.lef",
     "slow": "psf_slow.lib",
@@ -461,21 +463,12 @@ def output_loads(path, ports):
 
 
 def corner_libraries(config, work):
-    home = os.environ.get("FLOW_HOME")
-    if not home:
-        raise CheckError("FLOW_HOME is not set, so the corner libraries are not known")
-    done = subprocess.run(["make", "--no-print-directory", "-f", os.path.join(home, "Makefile"),
-                           f"DESIGN_CONFIG={os.path.abspath(config)}", f"WORK_HOME={work}/flow",
-                           "print-SLOW_LIB_FILES", "print-FAST_LIB_FILES"],
-                          stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    found = dict(re.findall(r"^(SLOW|FAST)_LIB_FILES: (.+)$", done.stdout, re.M))
-    if done.returncode or set(found) != {"SLOW", "FAST"}:
-        raise CheckError(f"ORFS gave no library lists: {done.stdout.strip()[-300:]}")
-    files = {"slow": found["SLOW"].split(), "fast": found["FAST"].split()}
-    for name in sum(files.values(), []):
-        if not os.path.isfile(name):
-            raise CheckError(f"missing {name}")
-    return files
+    """Liberty files of the slow and fast corners, as the integration figures read them."""
+    try:
+        files = integration_figures.libraries(work, config)
+    except integration_figures.FigureError as error:
+        raise CheckError(str(error))
+    return {corner: files[corner] for corner in CORNERS}
 
 
 def start_timing(corner, libraries, args, sdc, loads, work):

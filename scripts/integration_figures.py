@@ -494,12 +494,12 @@ def openroad(work, name, script, timeout=3600):
 
 
 @once
-def libraries(work):
+def libraries(work, config=os.path.join(ROOT, "flow", "config.mk")):
     home = os.environ.get("FLOW_HOME")
     if not home:
         raise FigureError("FLOW_HOME is not set, so the corner libraries are not known")
     done = subprocess.run(["make", "--no-print-directory", "-f", os.path.join(home, "Makefile"),
-                           f"DESIGN_CONFIG={ROOT}/flow/config.mk", f"WORK_HOME={work}/flow",
+                           f"DESIGN_CONFIG={os.path.abspath(config)}", f"WORK_HOME={work}/flow",
                            "print-SLOW_LIB_FILES", "print-FAST_LIB_FILES"],
                           stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     found = dict(re.findall(r"^(SLOW|FAST)_LIB_FILES: (.+)$", done.stdout, re.M))
