@@ -134,8 +134,10 @@ bench:
 
 # The release: release 1.0 to GDS with its hand-off views, then release 1.1
 # as the ECO on that database with its views, then sign-off and the block's
-# own checks on both routed databases. Sign-off of 1.0 runs beside the ECO's
-# build. Every check runs, and the target fails when any of them fails.
+# own checks on both routed databases. Sign-off of 1.0 runs before the
+# ECO's build, not beside it: pin access in the ECO's routing check took
+# 34 GB of the machine's 48 (run 016). Every check runs, and the target
+# fails when any of them fails.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, which
 # later runs are compared with.
 SIGNOFF_ARGS ?=
@@ -157,7 +159,8 @@ signoff: stage-inputs
 	$(MAKE) --no-print-directory handoff
 	mkdir -p build
 	rm -f build/signoff-base.failed build/signoff-eco.failed
-	$(MAKE) --no-print-directory -j2 signoff-base eco-release
+	$(MAKE) --no-print-directory signoff-base
+	$(MAKE) --no-print-directory eco-release
 	$(MAKE) --no-print-directory signoff-eco
 	failed="$$(cat build/signoff-base.failed build/signoff-eco.failed)"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

@@ -90,11 +90,15 @@ same build folder and takes these steps:
    is held for the router as a special net, with its shapes near the
    changed nets as obstacles, as the 1.0 ECO stage does. The router cannot
    move a held wire, so a round stops after six iterations, and the nets
-   that its violation markers name join the next round, up to five rounds.
-   The router does not judge every rule against a held net's shapes, so
-   after each round ``eco/check.tcl`` checks the whole block with every
-   net regular (``drt::check_drc``) against the markers of the same check
-   on the 1.0 block, and the nets of each new marker join the next round.
+   that its violation markers name join the next round. The router does
+   not judge every rule against a held net's shapes, so after each round
+   ``eco/check.tcl`` checks the box of the round's nets' regions with every
+   net regular (``drt::check_drc -box``) against the markers of the same
+   check on the whole 1.0 block. A new marker above M2 that names a routed
+   net becomes a keep-out, an obstruction on its layer in every later
+   round; the held nets of other new markers join the next round. Each
+   later round routes only the nets that markers name, so that nets routed
+   clean keep their wires, up to ten rounds (run record 016).
    Pin access is computed again in that session, because the router drops
    the access points of pins that it found without a net, which a held
    net's pins are, and ``pin_access`` run in a routing session left the

@@ -84,13 +84,13 @@ eco-edit: eco-synth
 	  PSF_ECO_CONES=$(ECO_RESULTS)/eco_cones.txt \
 	    $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco.tcl RUN_LOG_NAME_STEM=5_0_eco_edit; \
 	  input=5_0_eco_edited.odb; \
-	  for round in 1 2 3 4 5; do \
+	  for round in 1 2 3 4 5 6 7 8 9 10; do \
 	    PSF_ECO_ROUND=$$round PSF_ECO_ROUTE_IN=$$input PSF_ECO_ROUTE_OUT=$(ECO_RESULTS)/5_0_eco_routed_$$round.odb \
 	      $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/route.tcl RUN_LOG_NAME_STEM=5_0_eco_route_$$round; \
 	    PSF_ECO_ROUND=$$round PSF_ECO_ROUTE_IN=5_0_eco_routed_$$round.odb PSF_ECO_ROUTE_OUT=$(ECO_RESULTS)/5_0_eco_checked_$$round.odb \
 	      $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/check.tcl RUN_LOG_NAME_STEM=5_0_eco_check_$$round; \
 	    if [ "$$(cat $(ECO_RESULTS)/5_0_eco_route.status)" = 0 ] && [ "$$(cat $(ECO_RESULTS)/5_0_eco_check.status)" = 0 ]; then break; fi; \
-	    if [ $$round = 5 ]; then echo "make eco-edit: routing faults left after five rounds"; exit 1; fi; \
+	    if [ $$round = 10 ]; then echo "make eco-edit: routing faults left after ten rounds"; exit 1; fi; \
 	    input=5_0_eco_checked_$$round.odb; \
 	  done; \
 	  cp $(ECO_RESULTS)/5_0_eco_checked_$$round.odb $(ECO_RESULTS)/5_2_route.odb; \

@@ -481,7 +481,8 @@ if {$moved} {
 # ----------------------------------------------------------------------------
 
 # eco/route.tcl routes the nets whose pins changed, listed in
-# 5_0_eco_nets.txt, on the guides of the incremental global route.
+# 5_0_eco_nets.txt, on the guides of the incremental global route. That
+# file gathers every net that the rounds route.
 
 set touched [dict create]
 foreach net [$block getNets] {
@@ -505,6 +506,12 @@ if {[file exists $::env(REPORTS_DIR)/congestion_eco_edit.rpt] && [file size $::e
 set names [open $::env(RESULTS_DIR)/5_0_eco_nets.txt w]
 puts $names [join [lsort [dict keys $touched]] "\n"]
 close $names
+
+# The first routing round takes every changed net. Later rounds take the
+# nets that eco/check.tcl names (5_0_eco_round_nets.txt), and keep-outs
+# that it adds start empty.
+file copy -force $::env(RESULTS_DIR)/5_0_eco_nets.txt $::env(RESULTS_DIR)/5_0_eco_round_nets.txt
+close [open $::env(RESULTS_DIR)/5_0_eco_keepouts.txt w]
 
 note [format "run time %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 close $log

@@ -76,16 +76,23 @@ proc restore_guide_flags {held} {
 # Nets of this round
 # ----------------------------------------------------------------------------
 
+# The first round takes every changed net; each later round only the nets
+# that the previous round's markers name (eco/check.tcl), so that nets
+# routed clean keep their wires.
 set touched [dict create]
-set source [open $::env(RESULTS_DIR)/5_0_eco_nets.txt]
+set source [open $::env(RESULTS_DIR)/5_0_eco_round_nets.txt]
 foreach name [split [string trim [read $source]] "\n"] {
+  if {$name eq ""} continue
   set net [$block findNet $name]
   if {$net eq "NULL"} {
-    error "ECO: net $name of 5_0_eco_nets.txt is not in the database"
+    error "ECO: net $name of 5_0_eco_round_nets.txt is not in the database"
   }
   dict set touched $name $net
 }
 close $source
+if {![dict size $touched]} {
+  error "ECO: round $round has no nets to route"
+}
 
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -104,8 +111,28 @@ dict for {name net} $touched {
 set regions [eco_regions [dict values $touched] [expr {10 * $dbu}]]
 lassign [eco_hold $block $touched $regions] held obstacles
 note "[dict size $touched] nets routed, [dict size $held] held, $obstacles of them as obstacles"
+
+# Keep-outs from the checks of earlier rounds (eco/check.tcl), as
+# obstructions while the router runs
+set keepouts {}
+set source [open $::env(RESULTS_DIR)/5_0_eco_keepouts.txt]
+foreach line [split [string trim [read $source]] "\n"] {
+  if {$line eq ""} continue
+  lassign $line name x0 y0 x1 y1
+  set layer [[ord::get_db_tech] findLayer $name]
+  if {$layer eq "NULL"} {
+    error "ECO: keep-out on unknown layer $name"
+  }
+  lappend keepouts [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
+}
+close $source
+note "[llength $keepouts] keep-outs"
+
 set drc_report $::env(REPORTS_DIR)/5_0_eco_route_$round.rpt
 set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 6 -verbose 1} message]
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 set outside 0
 dict for {net box} $regions {
@@ -135,17 +162,22 @@ if {![design_is_routed]} {
 # Markers
 # ----------------------------------------------------------------------------
 
-# The nets of the router's own markers join the next round. eco/check.tcl
-# then checks the whole block in a session of its own.
+# The nets of the router's own markers, which it could not clear against
+# held ones, join the next round (5_0_eco_next_nets.txt, with the nets of
+# the round's markers). eco/check.tcl then checks the whole block in a
+# session of its own.
 set markers {}
 if {[file exists $drc_report]} {
   set report [open $drc_report]
   foreach line [split [read $report] "\n"] {
     if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-    foreach word $sources {
+    foreach word [regexp -all -inline {\S+} $sources] {
       if {![regexp {^net:(.+)$} $word -> name] || [dict exists $touched $name]} continue
       set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
+      if {$net eq "NULL"} {
+        error "ECO: net $name of a marker in $drc_report is not in the database"
+      }
+      if {![$net isSpecial]} {
         lappend markers $name
       }
     }
@@ -155,14 +187,12 @@ if {[file exists $drc_report]} {
 set markers [lsort -unique $markers]
 set violations [expr {[file exists $drc_report] ? [llength [regexp -all -inline -line {^violation type} [read [open $drc_report]]]] : 0}]
 note "$violations routing violations, [llength $markers] more nets named by them"
-if {[llength $markers]} {
-  set names [open $::env(RESULTS_DIR)/5_0_eco_nets.txt a]
-  foreach name $markers {
-    puts $names $name
-    puts $log "reroute $name (routing violation in round $round)"
-  }
-  close $names
+set names [open $::env(RESULTS_DIR)/5_0_eco_next_nets.txt w]
+foreach name $markers {
+  puts $names $name
+  puts $log "reroute $name (routing violation in round $round)"
 }
+close $names
 
 note [format "run time %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 close $log

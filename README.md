@@ -126,14 +126,15 @@ The figures of the 1.1 build (run 015, not signed off) are given below.
 
 - Release 1.1: the ECO's routing holds the 1.0 nets as special-net
   obstacles, and the router does not judge every rule against them, so the
-  routed 1.1 block has shorts and spacing faults around the new cells. A
-  second attempt, now in the flow, checks the whole block after each round
-  with `drt::check_drc` against the 1.0 block's markers and routes the nets
-  of new markers again: 155, 85 and 67 new markers after three rounds, when
-  it was stopped for time, so it had not converged (run record 015,
-  section 6). The goal of rerouted nets was derived without the nets of the
-  removed gates. A record run and a release run of 1.1 from a fresh clone
-  remain.
+  routed 1.1 block of run 015 has shorts and spacing faults around the new
+  cells. The third attempt (run record 016) checks the box of each round's
+  nets against the 1.0 block's markers, keeps routed nets off held ones by
+  keep-outs above M2, and routes in each later round only the nets that
+  markers name: it ended with no new marker after eight rounds, but the
+  ECO stage, finish and sign-off have not yet run on that database, and
+  the edit and rounds took 46.5 minutes against the goal of 45. The goal of
+  rerouted nets was derived without the nets of the removed gates. A record
+  run and a release run of 1.1 from a fresh clone remain.
 - The tree is balanced on an M5 wire model, while its routed wire lies
   mostly on M2 to M4. Branch means within 29 ps of each other at placement
   became 66.1 ps of register skew routed at SS. The global router left the
