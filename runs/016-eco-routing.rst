@@ -174,10 +174,18 @@ stage runs.
 ========
 
 * The routing rounds now end with no new marker of the router's check
-  against the 1.0 block. Sign-off has not judged that database: the ECO
-  stage, the finish stage, the views and sign-off of the ECO were started
-  after it at the end of this session, and their results are not part of
-  this record. The sign-off results of the ECO are still those of run 015.
+  against the 1.0 block. ``make eco-release`` and ``make signoff-eco`` then
+  ran on that database in the same build folder. The ECO stage met a hold
+  miss of -4.9 ps at FF near the new registers and repaired it with two
+  hold buffers and four rerouted nets (``5_3_eco_changes.rpt``).
+  ``signoff run signoff/psf_eco.toml`` gave SIGNOFF FAIL, 26 passed:
+  routing, drc and lvs failed only because nothing failed under their
+  pending rows any more (the rows are now removed); goals open on
+  nets_rerouted, 746 against 560; faults errs because the clean copy fails
+  ``make check-eco-time`` (48.8 minutes against 45, with the ECO stage's
+  2.3); record errs because no psf_eco record exists yet. Setup +15.9 ps,
+  hold +7.8 ps; frozen 7 of 7; bench, gatesim 24 of 24, equiv, rtl passed.
+  Every own check on the 1.1 database passed except the ECO run time.
 * The ECO's run time is over its goal of 45 minutes already in the edit
   and the rounds (46.5 minutes).
 * The whole-block check of the 1.0 block in the edit and the pin access of

@@ -130,9 +130,10 @@ The figures of the 1.1 build (run 015, not signed off) are given below.
   cells. The third attempt (run record 016) checks the box of each round's
   nets against the 1.0 block's markers, keeps routed nets off held ones by
   keep-outs above M2, and routes in each later round only the nets that
-  markers name: it ended with no new marker after eight rounds, but the
-  ECO stage, finish and sign-off have not yet run on that database, and
-  the edit and rounds took 46.5 minutes against the goal of 45. The goal of
+  markers name: it ended with no new marker after eight rounds, and
+  sign-off of the finished block then found routing, DRC and LVS clean
+  (run record 016, section 5). Still open there: the ECO's run time, 48.8
+  minutes against its goal of 45, and no psf_eco record yet. The goal of
   rerouted nets was derived without the nets of the removed gates. A record
   run and a release run of 1.1 from a fresh clone remain.
 - The tree is balanced on an M5 wire model, while its routed wire lies
