@@ -76,7 +76,8 @@ proc markers {report} {
 # check covers the box of those regions and 2 um more. On run 016's block,
 # such a check of 50 by 40 um took 0.3 minutes and found every marker of
 # the whole-block check that lay inside it and 2 um from its edge, and no
-# other; the whole block took 3.5 minutes and 36 GB.
+# other; the whole block took 3.5 minutes. (The 34 GB that a check session
+# reaches are those of pin_access below, not of the check.)
 set names [open $::env(RESULTS_DIR)/5_0_eco_round_nets.txt]
 set box {}
 foreach name [split [string trim [read $names]] "\n"] {

@@ -164,8 +164,8 @@ if {![design_is_routed]} {
 
 # The nets of the router's own markers, which it could not clear against
 # held ones, join the next round (5_0_eco_next_nets.txt, with the nets of
-# the round's markers). eco/check.tcl then checks the whole block in a
-# session of its own.
+# the round's markers). eco/check.tcl then checks the box of the round's
+# nets in a session of its own.
 set markers {}
 if {[file exists $drc_report]} {
   set report [open $drc_report]
