@@ -191,3 +191,70 @@ stage runs.
 * The whole-block check of the 1.0 block in the edit and the pin access of
   each check take up to 34 GB, so ``make signoff`` now runs the sign-off of
   1.0 before the ECO rather than beside it.
+
+6. Sign-Off of the Routed ECO
+=============================
+
+``make eco-release NUM_CORES=8`` and ``make signoff-eco NUM_CORES=8`` on the
+database of section 4 (commit ``ce877f3``, build folder of run 014). The
+ECO stage printed::
+
+   routed, extracted: setup 15.9 ps, hold -4.9 ps, 0 slew and 0 capacitance misses
+   new hold9756 HB4xp67_ASAP7_75t_L at (151.146, 67.500)
+   new hold9755 HB4xp67_ASAP7_75t_L at (154.764, 63.180)
+   step 2: 4 nets routed again
+
+``signoff run signoff/psf_eco.toml -j 8`` printed (lines of the failed and
+open checks)::
+
+   PASS  frozen       7 of 7 items passed
+   FAIL  lvs          7 of 8 items passed
+           fail pending/*: nothing fails under the pending row psf_eco:lvs: remove the row
+   FAIL  routing      6 of 7 items passed
+           fail pending/*: nothing fails under the pending row psf_eco:routing: remove the row
+   FAIL  drc          3 of 4 items passed
+           fail pending/*: nothing fails under the pending row psf_eco:drc: remove the row
+   OPEN  goals        6 of 7 items passed
+           fail nets_rerouted: 746 (at most 560)
+   ERROR faults       1 of 2 items passed
+           error eco_time_over_goal: the command fails without the fault: ... check-eco-time
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for psf_eco
+   SIGNOFF FAIL psf_eco (not signed off): 26 passed; failed: routing, drc, lvs, faults, record; open: goals
+
+Routing, DRC and LVS are clean: they failed only on their pending rows,
+which commit ``0a8c7f2`` removes. The goals gave 305 cells added (at most
+318), 119 removed (at most 175), 0 moved, and 746 nets rerouted (at most
+560, open). The planted run-time fault errs because its clean copy fails
+too: ``make check-eco-time`` gives 48.8 minutes against 45 (edit and
+rounds 46.5, ECO stage 2.3). The own checks on the 1.1 database
+(``make signoff-eco``) all passed except ``check-eco-time``. No record was
+written, and the 1.0 sign-off was not run again in this run.
+
+.. table:: Worst paths of run 016 (scripts/timing_excerpt.py)
+
+   =====  ======  =====  ========  ==========  ================================================  ===================================================
+   Mode   Corner  Check  Slack ps  Group       Startpoint                                        Endpoint
+   =====  ======  =====  ========  ==========  ================================================  ===================================================
+   func   SS      setup  +15.9     clk         g_filter[4].u_filter.stage1_magnitude[4]$_DFF_P_  g_filter[4].u_filter.stage2_partial_sum[14]$_DFF_P_
+   func   SS      hold   +17.0     clk         g_filter[7].u_filter.stage2_home_slot[4]$_DFF_P_  g_filter[7].u_filter.stage3_home_slot[4]$_DFF_P_
+   func   TT      setup  +177.7    clk         lane0_ready                                       u_merge.g_lane[0].u_second_gate.u_icg
+   func   TT      hold   +14.3     clk         scan_in[1]                                        u_import.import_cell[1]$_DFF_P_
+   func   FF      setup  +241.9    clk         lane0_ready                                       u_merge.g_lane[0].u_head_gate.u_icg
+   func   FF      hold   +7.8      clk         g_filter[3].u_filter.stage2_home_slot[9]$_DFF_P_  g_filter[3].u_filter.stage2_home_slot[8]$_DFF_P_
+   shift  SS      setup  +365.2    path delay  rst_n                                             u_rst_sync.sync_stage[0]$_DFF_P_
+   shift  SS      hold   +17.0     clk         g_filter[7].u_filter.stage2_home_slot[4]$_DFF_P_  g_filter[7].u_filter.stage3_home_slot[4]$_DFF_P_
+   shift  TT      setup  +520.2    path delay  rst_n                                             u_rst_sync.sync_stage[0]$_DFF_P_
+   shift  TT      hold   +14.3     clk         scan_in[1]                                        u_import.import_cell[1]$_DFF_P_
+   shift  FF      setup  +606.2    path delay  rst_n                                             u_rst_sync.sync_stage[0]$_DFF_P_
+   shift  FF      hold   +7.8      clk         g_filter[3].u_filter.stage2_home_slot[9]$_DFF_P_  g_filter[3].u_filter.stage2_home_slot[8]$_DFF_P_
+   =====  ======  =====  ========  ==========  ================================================  ===================================================
+
+.. figure:: img/016-eco-changes.png
+
+   Routed block of release 1.1 after run 016, with the cells that the ECO
+   added in magenta, east of the middle band beside the control registers.
+
+Not run or not read in this run: the congestion map and ``make
+clock-report`` of the ECO database, the stage-balance figures of its own
+check (it passed), a record run, and a release run from a fresh clone.

@@ -92,18 +92,18 @@ report, a review or a failing test.
 | Floorplan and scan rules | 9 rules | all 9 hold on the routed database | 014 | 09878e8 |
 | Hand-off views | agree with each other | 26 ports and 838 signal pins agree in the LEF, both Liberty views, both netlists and the pin order | 014 | 09878e8 |
 
-The figures of the 1.1 build (run 015, not signed off) are given below.
+The figures of the 1.1 build (runs 015 and 016, not signed off) are given below; rows name their run and commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, twelve runs with `import_count` | BENCH PASS | pass, and on the synthesized and routed netlists (`gatesim`, 24 of 24) | 015 |
-| Coverage, mutants | as 1.0 | 100% of 603 lines, 223 of 225 branches; 29 of 30 mutants, 19 of 20 in control (the survivors of 1.0) | 015 |
-| ECO size | goals derived from the patch | 305 cells added (at most 318), 119 removed (at most 175), 0 moved; 669 nets rerouted (at most 560, missed) | 015 |
-| ECO run time | at most 45 min | 29.4 min (edit 0.2, four routing rounds 21.4, pin access 5.3, ECO stage 2.5) | 015 |
-| Setup, hold | no violation | +15.9 ps (func SS), +7.8 ps (FF) | 015 |
-| Filter stage balance | within 80 ps | 65.8, 61.8, 76.3 ps at SS, TT, FF | 015 |
-| Routing, DRC, LVS | clean | 121 router violations and 21 shorts, 10 DRC faults, 14 LVS shorts (open) | 015 |
-| Hand-off views | not optimistic for hold | early and late library per corner; every output arc within the block's arrivals (`make check-views` with the arc rule) | 015 |
+| Testbench, twelve runs with `import_count` | BENCH PASS | pass, and on the synthesized and routed netlists (`gatesim`, 24 of 24) | 015 (050af38) |
+| Coverage, mutants | as 1.0 | 100% of 603 lines, 223 of 225 branches; 29 of 30 mutants, 19 of 20 in control (the survivors of 1.0) | 015 (050af38) |
+| ECO size | goals derived from the patch | 305 cells added (at most 318), 119 removed (at most 175), 0 moved; 746 nets rerouted (at most 560, missed) | 016 (ce877f3) |
+| ECO run time | at most 45 min | 48.8 min (edit and eight routing rounds 46.5, ECO stage 2.3; missed) | 016 (ce877f3) |
+| Setup, hold | no violation | +15.9 ps (func SS), +7.8 ps (FF) | 016 (ce877f3) |
+| Filter stage balance | within 80 ps | 65.8, 61.8, 76.3 ps at SS, TT, FF | 015 (050af38) |
+| Routing, DRC, LVS | clean | clean (sign-off failed these only on their then-empty pending rows, since removed) | 016 (ce877f3) |
+| Hand-off views | not optimistic for hold | early and late library per corner; every output arc within the block's arrivals (`make check-views` with the arc rule) | 015 (050af38) |
 
 ### Closed
 
