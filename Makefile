@@ -147,6 +147,10 @@ SIGNOFF_CHECKS := check-latency-rtl check-latency-netlist check-stage-balance-si
 ECO_VIEWS_ARGS  = --early-arrival --odb $(ECO_RESULTS)/6_final.odb --spef $(ECO_RESULTS)/6_final.spef \
                   --sdc $(ECO_RESULTS)/6_final.sdc --limits signoff/psf.limits.toml
 BASE_CHECK_VARS = CHECK_RESULTS=$(RESULTS) ODB=$(RESULTS)/6_final.odb CHAINS=required
+# The own checks of release 1.1 read the ECO's database. The floorplan
+# check's starting utilization judges the outline, which the ECO keeps and
+# which release 1.0 sized from its own synthesized netlist, so that check
+# reads the 1.0 netlist (SYNTH).
 ECO_CHECK_VARS  = CHECK_RESULTS=$(ECO_RESULTS) ODB=$(ECO_RESULTS)/6_final.odb CHAINS=required \
                   CHECK_WORK=build/checks-eco CHECK_DESIGN=$(ECO_SRC)/design.json SIGNOFF_NAME=psf_eco \
                   SYNTH=$(RESULTS)/1_2_yosys.v HANDOFF=build/handoff-eco VIEWS_ARGS='$(ECO_VIEWS_ARGS)'
