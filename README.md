@@ -47,21 +47,24 @@ release.
 Power, IR drop and the slack of paths at the SRAMs rest on the kit's
 typical-only SRAM view and are estimates.
 
-**Release 1.1 is not released.** It adds the read-only register
+**Release 1.1 is not signed off.** It adds the read-only register
 IMPORT_COUNT ([interface, section 6.1](doc/interface.rst)) as an ECO on the
 routed 1.0 database ([plan](doc/eco.rst)): patches in `eco/` that `make`
 applies to a copy of the 1.0 sources, a script that edits the 1.0 database
 as the flow variant `eco`, and its own sign-off configuration
 `signoff/psf_eco.toml` with a frozen table and goals derived from the patch.
-Run 015 ([record](runs/015-eco-import-count.rst)) built it on the build
-folder of run 014 from the scripts of b99e186 and the commits up to 050af38. Its
-testbench, coverage, mutants, gate-level simulation, equivalence, timing,
-clocks, power and drop passed, as did every own check, but sign-off failed
-on routing (121 router violations, 21 shorts), LVS (14 shorts) and DRC
-(10 corner-spacing faults), all around the new cells, and on the goal of
-rerouted nets (669 against 560). These stand in
-[signoff/pending](signoff/pending). No release run of 1.1 from a fresh
-clone has been made, and there is no tag `v1.1`.
+Three routing attempts (run records [015](runs/015-eco-import-count.rst)
+and [016](runs/016-eco-routing.rst)) led to a routed 1.1 block that
+sign-off finds clean in routing, DRC and LVS. Run 017
+([record](runs/017-eco-record.rst)), from an empty build folder at
+6cf7d49's scripts, wrote the record of `psf_eco` and gave SIGNOFF OPEN:
+every check passed except two goals of the ECO, which stand in
+[signoff/pending](signoff/pending) with their causes: 746 rerouted nets
+against the derived 560 (the derivation left out the 119 nets of the
+removed gates) and an ECO run time of 62.7 minutes against 45 (48.8 in
+run 016 with the same rounds), which also leaves the planted run-time
+fault undecided. Every own check passed on the 1.1 database except the
+run time.
 
 **RTL freeze** is declared at commit 35a5185 (run record
 [005](runs/005-release.rst)). The die outline is fixed with it at
