@@ -31,6 +31,15 @@ database. The 1.0 RTL, testbench and flow scripts stay as they are, and
    ``eco/cones.py``           Changed registers and their fan-in cones, from
                               the 1.0 and 1.1 synthesized netlists
    ``eco/eco.tcl``            The edit of the routed database
+   ``eco/route.tcl``          One routing round of the changed nets
+   ``eco/check.tcl``          Routing check after each round, with the nets
+                              and keep-outs of the next round
+   ``eco/eco.mk``             Make targets of the ECO, the round loop and
+                              the run-time check
+   ``eco/frozen_except.py``   Generator of the ``except`` list of the frozen
+                              table in ``signoff/psf_eco.toml``, from the
+                              edit report
+   ``eco/picture.py``         Layout picture with the new cells marked
    ``eco/views.tcl``          Liberty views and abstract of release 1.1
    ``eco/early_arcs.py``      Output arcs of the 1.1 views from the block's
                               own early and late arrivals
