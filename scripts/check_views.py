@@ -175,45 +175,74 @@ SIMPLE = re.compile(r"\s*(\w+)\s*:\s*\"?([^\";]*?)\"?\s*;?\s*$")
 COMPLEX = re.compile(r"\s*(\w+)\s*\(.*\)\s*;?\s*$")
 
 
-def read_liberty(path, view, supplies):
-    ports = Ports(view)
-    types = {}
-    cell = None
-    stack = []
+TABLE_LINE = re.compile(r"\s*(index_1|values)\s*\(\s*\"([^\"]*)\"\s*\)\s*;?\s*$")
+
+
+def parse_liberty(path):
+    """Groups of a Liberty file as a tree: each group's kind, name, simple
+    attributes, one-line tables (index_1, values) as lists of numbers, and
+    the groups inside it. Complex attributes are skipped; any other line is
+    unparsed."""
+    root = {"kind": None, "name": None, "attributes": {}, "groups": []}
+    stack = [root]
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             if not line.strip():
                 continue
             group = GROUP.match(line)
             if group:
-                stack.append({"kind": group.group(1), "name": group.group(2), "attributes": {}, "pins": []})
+                node = {"kind": group.group(1), "name": group.group(2), "attributes": {}, "groups": [],
+                        "parent": stack[-1], "line": number}
+                stack[-1]["groups"].append(node)
+                stack.append(node)
                 continue
             if line.strip() == "}":
-                if not stack:
+                if len(stack) == 1:
                     unparsed(path, number, line)
-                closed = stack.pop()
-                parent = stack[-1] if stack else None
-                kind, name, attributes = closed["kind"], closed["name"], closed["attributes"]
-                if kind == "type" and parent and parent["kind"] == "library":
-                    types[name] = attributes
-                elif kind in ("pin", "pg_pin") and parent and parent["kind"] in ("cell", "bus"):
-                    parent["pins"].append(closed)
-                elif kind == "bus" and parent and parent["kind"] == "cell":
-                    parent["pins"].append(closed)
-                elif kind == "cell" and name == TOP:
-                    cell = closed
+                stack.pop()
+                continue
+            inside = len(stack) > 1
+            table = TABLE_LINE.match(line)
+            if table and inside:
+                try:
+                    stack[-1]["attributes"][table.group(1)] = [float(value) for value in table.group(2).split(",")]
+                except ValueError:
+                    unparsed(path, number, line)
                 continue
             simple = SIMPLE.match(line)
-            if simple and stack:
+            if simple and inside:
                 stack[-1]["attributes"][simple.group(1)] = simple.group(2).strip()
                 continue
-            if COMPLEX.match(line) and stack:
+            if COMPLEX.match(line) and inside:
                 continue
             unparsed(path, number, line)
-    if stack:
+    if len(stack) > 1:
         raise CheckError(f"{path} ends inside {stack[-1]['kind']} {stack[-1]['name']}")
+    return root
+
+
+def liberty_groups(node):
+    """Every group below a node, depth first, in file order."""
+    for child in node["groups"]:
+        yield child
+        yield from liberty_groups(child)
+
+
+def read_liberty(path, view, supplies):
+    ports = Ports(view)
+    tree = parse_liberty(path)
+    types = {}
+    cell = None
+    for node in liberty_groups(tree):
+        if node["kind"] == "type" and node["parent"]["kind"] == "library":
+            types[node["name"]] = node["attributes"]
+        elif node["kind"] == "cell" and node["name"] == TOP:
+            cell = node
     if cell is None:
         raise CheckError(f"{path} holds no cell {TOP}")
+    for entry in cell["groups"]:
+        entry["pins"] = [member for member in entry["groups"] if member["kind"] in ("pin", "pg_pin")]
+    cell["pins"] = [entry for entry in cell["groups"] if entry["kind"] in ("pin", "pg_pin", "bus")]
 
     set_aside = []
     for entry in cell["pins"]:
@@ -351,8 +380,6 @@ def die_size(config):
 # Output arcs against the block's arrivals
 # ----------------------------------------------------------------------------
 
-TABLE_LINE = re.compile(r"\s*(index_1|values)\s*\(\s*\"([^\"]*)\"\s*\)\s*;?\s*$")
-
 TIMING_TCL = r"""
 foreach file {@LIBRARIES@} { read_liberty $file }
 read_db @ODB@
@@ -380,53 +407,29 @@ puts "PSF done"
 def output_arcs(path):
     """Clocked arcs of each output pin: timing type and delay tables."""
     arcs = {}
-    stack = []
-    with open(path) as handle:
-        for number, line in enumerate(handle, 1):
-            if not line.strip():
+    for node in liberty_groups(parse_liberty(path)):
+        if node["kind"] != "pin":
+            continue
+        parent = node["parent"]
+        if (node["attributes"].get("direction") or parent["attributes"].get("direction")) != "output":
+            continue
+        clocked = []
+        for timing in node["groups"]:
+            if timing["kind"] != "timing":
                 continue
-            group = GROUP.match(line)
-            if group:
-                stack.append({"kind": group.group(1), "name": group.group(2), "attributes": {}, "tables": {}})
-                continue
-            if line.strip() == "}":
-                if not stack:
-                    unparsed(path, number, line)
-                closed = stack.pop()
-                parent = stack[-1] if stack else None
-                if closed["kind"] in ("cell_rise", "cell_fall") and parent and parent["kind"] == "timing":
-                    if "values" not in closed["attributes"]:
-                        raise CheckError(f"{path}:{number}: a {closed['kind']} table without values")
-                    parent["tables"][closed["kind"]] = closed["attributes"]
-                elif closed["kind"] == "timing" and parent and parent["kind"] == "pin":
-                    parent.setdefault("timings", []).append(closed)
-                elif closed["kind"] == "pin" and (closed["attributes"].get("direction")
-                                                  or (parent or {}).get("attributes", {}).get("direction")) == "output":
-                    clocked = [timing for timing in closed.get("timings", [])
-                               if timing["attributes"].get("timing_type") in OUTPUT_ARCS]
-                    capacitance = closed["attributes"].get("capacitance",
-                                                           (parent or {}).get("attributes", {}).get("capacitance", "0"))
-                    try:
-                        arcs[closed["name"]] = {"capacitance": float(capacitance), "timings": clocked}
-                    except ValueError:
-                        raise CheckError(f"{path}: the capacitance of {closed['name']} is {capacitance}")
-                continue
-            table = TABLE_LINE.match(line)
-            if table and stack:
-                try:
-                    stack[-1]["attributes"][table.group(1)] = [float(value) for value in table.group(2).split(",")]
-                except ValueError:
-                    unparsed(path, number, line)
-                continue
-            simple = SIMPLE.match(line)
-            if simple and stack:
-                stack[-1]["attributes"][simple.group(1)] = simple.group(2).strip()
-                continue
-            if COMPLEX.match(line) and stack:
-                continue
-            unparsed(path, number, line)
-    if stack:
-        raise CheckError(f"{path} ends inside {stack[-1]['kind']} {stack[-1]['name']}")
+            tables = {}
+            for table in timing["groups"]:
+                if table["kind"] in ("cell_rise", "cell_fall"):
+                    if "values" not in table["attributes"]:
+                        raise CheckError(f"{path}:{table['line']}: a {table['kind']} table without values")
+                    tables[table["kind"]] = table["attributes"]
+            if timing["attributes"].get("timing_type") in OUTPUT_ARCS:
+                clocked.append({"attributes": timing["attributes"], "tables": tables})
+        capacitance = node["attributes"].get("capacitance", parent["attributes"].get("capacitance", "0"))
+        try:
+            arcs[node["name"]] = {"capacitance": float(capacitance), "timings": clocked}
+        except ValueError:
+            raise CheckError(f"{path}: the capacitance of {node['name']} is {capacitance}")
     return arcs
 
 
