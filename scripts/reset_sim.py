@@ -113,7 +113,7 @@ def main():
         binary = os.path.join(work, "reset_tb.vvp")
         if os.path.exists(binary):
             os.remove(binary)
-        run(["iverilog", "-g2012", "-s", "reset_tb", "-o", binary, *options, TESTBENCH, *files],
+        run(["iverilog", "-g2012", "-s", "reset_tb", "-o", binary, *options, f"-I{os.path.dirname(TESTBENCH)}", TESTBENCH, *files],
             os.path.join(work, "compile.log"), args.timeout, "iverilog")
         output = run(["vvp", "-n", binary], os.path.join(work, "run.log"), args.timeout, "vvp")
         counts, allowed, cycles, notes = judge(output)

@@ -120,7 +120,8 @@ def simulate(netlist, model, work, cycles, timeout):
     if os.path.exists(binary):
         os.remove(binary)
     steps = [
-        (["iverilog", "-g2012", "-s", "scan_tb", "-o", binary, TESTBENCH, *files], "compile", "iverilog"),
+        (["iverilog", "-g2012", "-s", "scan_tb", "-o", binary, f"-I{os.path.dirname(TESTBENCH)}", TESTBENCH, *files],
+         "compile", "iverilog"),
         (["vvp", "-n", binary, f"+cycles={cycles}"], "run", "vvp"),
     ]
     for command, name, what in steps:
