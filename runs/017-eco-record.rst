@@ -50,6 +50,33 @@ The run times were longer on this machine:
    In all                     48.8      62.7
    =========================  ========  ========
 
+The router's logs of the rounds (``5_0_eco_route_N.log`` and
+``5_0_eco_check_N.log``, elapsed times of its DRT-0267 lines) show where
+the 59.9 minutes went:
+
+.. table:: Time of the edit and rounds by step (minutes, run 017)
+
+   ======================================  ========
+   Step                                    Minutes
+   ======================================  ========
+   Edit (eco/eco.tcl)                      2.4
+   Pin access in the routing rounds        5.4
+   Detailed routing in the rounds          24.4
+   Pin access in the checks (rounds 1-7)   14.9
+   Rest of the checks (loading, the        8.5
+   boxed check, writing the database)
+   Rest of the rounds (loading, holding,   4.3
+   writing the database)
+   ======================================  ========
+
+Round 1's detailed routing took 6.3 minutes, 2.7 of them in its last
+(stubborn tiles) iteration. The pin access that each check runs for the
+next round (PSF Block: Release 1.1 Engineering Change, section 3, step
+7) is a quarter of the whole;
+without it the edit and rounds would have taken about 45 minutes, still
+over the goal with the ECO stage's 2.8. This is read from the logs, not
+measured by a run without it.
+
 2. Sign-Off
 ===========
 
