@@ -150,9 +150,10 @@ libraries must be read. Input constraints and clock tree paths are those of
 the timing model, as in release 1.0. ``make check-views`` with the arc rule
 (``--early-arrival``) times the block again at both corners and fails on any
 output arc of the early library later than the early arrival, or of the
-late library earlier than the late arrival, at 10 fF. On the 1.1 build of
-run 015, which is not signed off, every arc met both rules with no margin
-to spare, as built, while the views of run 014 missed them by up to 56.8 ps
+late library earlier than the late arrival, at 10 fF. On the 1.1 builds of
+run 015 and of run 018, the release build of release 1.1 (commit
+``f4445ee``, tag ``v1.1``, not signed off on two goals of the ECO), every
+arc met both rules with no margin to spare, as built, while the views of run 014 missed them by up to 56.8 ps
 at SS and 34.0 ps at FF on ``scan_out[0]``, measured by the same check on
 run 014's database.
 

@@ -15,3 +15,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,placed_cells,r
 015,35a5185 (RTL) + eco patches on run 014,sign-off of the ECO (routed; routing 121 and LVS 14 shorts open),+15.9,0,+7.8,0,10,7490,53922,runs/015-eco-import-count.rst
 016,35a5185 (RTL) + eco patches on run 014,sign-off of the ECO (routed; routing DRC LVS clean; nets_rerouted and ECO time over goal; no record),+15.9,0,+7.8,0,0,7490,,runs/016-eco-routing.rst
 017,35a5185 (RTL) + eco patches (6cf7d49 scripts),sign-off of the ECO with --record (routed; nets_rerouted and ECO time over goal, open),+15.9,0,+7.8,0,0,7490,53922,runs/017-eco-record.rst
+018,35a5185 (RTL) + eco patches; f4445ee (release 1.1),release sign-off of 1.0 (PASS) and of the ECO (FAIL on the pending goals nets_rerouted and ECO time),+15.9,0,+7.8,0,0,7490,53922,runs/018-release-1.1.rst

@@ -47,24 +47,33 @@ release.
 Power, IR drop and the slack of paths at the SRAMs rest on the kit's
 typical-only SRAM view and are estimates.
 
-**Release 1.1 is not signed off.** It adds the read-only register
-IMPORT_COUNT ([interface, section 6.1](doc/interface.rst)) as an ECO on the
-routed 1.0 database ([plan](doc/eco.rst)): patches in `eco/` that `make`
-applies to a copy of the 1.0 sources, a script that edits the 1.0 database
-as the flow variant `eco`, and its own sign-off configuration
-`signoff/psf_eco.toml` with a frozen table and goals derived from the patch.
-Three routing attempts (run records [015](runs/015-eco-import-count.rst)
-and [016](runs/016-eco-routing.rst)) led to a routed 1.1 block that
-sign-off finds clean in routing, DRC and LVS. Run 017
-([record](runs/017-eco-record.rst)), from an empty build folder at
-6cf7d49's scripts, wrote the record of `psf_eco` and gave SIGNOFF OPEN:
-every check passed except two goals of the ECO, which stand in
-[signoff/pending](signoff/pending) with their causes: 746 rerouted nets
-against the derived 560 (the derivation left out the 119 nets of the
-removed gates) and an ECO run time of 62.7 minutes against 45 (48.8 in
-run 016 with the same rounds), which also leaves the planted run-time
-fault undecided. Every own check passed on the 1.1 database except the
-run time.
+**Release 1.1 is commit f4445ee** (annotated tag `v1.1`) **and is not
+signed off.** It adds the read-only register IMPORT_COUNT
+([interface, section 6.1](doc/interface.rst)) as an ECO on the routed 1.0
+database ([plan](doc/eco.rst)): patches in `eco/` that `make` applies to a
+copy of the 1.0 sources, a script that edits the 1.0 database as the flow
+variant `eco`, and its own sign-off configuration `signoff/psf_eco.toml`
+with a frozen table and goals derived from the patch. Run 018
+([record](runs/018-release-1.1.rst)) is one `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--release RUN=018` from a fresh clone of f4445ee into an
+empty build folder (189 minutes). It gave SIGNOFF PASS for release 1.0,
+held to its record, with every own check passed, and SIGNOFF FAIL for
+release 1.1 on two goals of the ECO only, which stand in
+[signoff/pending](signoff/pending) with their causes after three routing
+attempts (run records [015](runs/015-eco-import-count.rst) and
+[016](runs/016-eco-routing.rst)): 746 rerouted nets against the derived
+560 (the derivation left out the 119 nets of the removed gates) and an
+ECO run time of 55.3 minutes against 45, which also leaves the planted
+run-time fault undecided. Every other check passed, routing, DRC, LVS and
+the frozen table among them, with the record of run 017
+([record](runs/017-eco-record.rst)) met 17 of 17, and every own check on
+the 1.1 database passed except the run time. `make handoff` wrote the 1.1
+views with a manifest that names the ECO. In run 018 the lock check was not
+applicable, since the clone's folder did not lie where the locked limits
+are found; `signoff lock` at f4445ee passed (run record 018, section 1).
+CI passed at f4445ee. The commits after f4445ee change documents, the view
+check's Liberty reader and the own-check benches' shared port declarations
+(same results on run 017's build).
 
 **RTL freeze** is declared at commit 35a5185 (run record
 [005](runs/005-release.rst)). The die outline is fixed with it at
@@ -95,18 +104,20 @@ report, a review or a failing test.
 | Floorplan and scan rules | 9 rules | all 9 hold on the routed database | 014 | 09878e8 |
 | Hand-off views | agree with each other | 26 ports and 838 signal pins agree in the LEF, both Liberty views, both netlists and the pin order | 014 | 09878e8 |
 
-The figures of the 1.1 build (runs 015 and 016, not signed off) are given below; rows name their run and commit.
+The figures of release 1.1 (not signed off) are given below; rows name their run and commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Testbench, twelve runs with `import_count` | BENCH PASS | pass, and on the synthesized and routed netlists (`gatesim`, 24 of 24) | 015 (050af38) |
-| Coverage, mutants | as 1.0 | 100% of 603 lines, 223 of 225 branches; 29 of 30 mutants, 19 of 20 in control (the survivors of 1.0) | 015 (050af38) |
-| ECO size | goals derived from the patch | 305 cells added (at most 318), 119 removed (at most 175), 0 moved; 746 nets rerouted (at most 560, missed) | 016 (ce877f3) |
-| ECO run time | at most 45 min | 48.8 min (edit and eight routing rounds 46.5, ECO stage 2.3; missed) | 016 (ce877f3) |
-| Setup, hold | no violation | +15.9 ps (func SS), +7.8 ps (FF) | 016 (ce877f3) |
-| Filter stage balance | within 80 ps | 65.8, 61.8, 76.3 ps at SS, TT, FF | 015 (050af38) |
-| Routing, DRC, LVS | clean | clean (sign-off failed these only on their then-empty pending rows, since removed) | 016 (ce877f3) |
-| Hand-off views | not optimistic for hold | early and late library per corner; every output arc within the block's arrivals (`make check-views` with the arc rule) | 015 (050af38) |
+| Testbench, twelve runs with `import_count` | BENCH PASS | pass, and on the synthesized and routed netlists (`gatesim`, 24 of 24) | 018 (f4445ee) |
+| Coverage, mutants | as 1.0 | 100% of lines, 99.1% of branches; 29 of 30 mutants, 19 of 20 in control (the survivors of 1.0) | 018 (f4445ee) |
+| ECO size | goals derived from the patch | 305 cells added (at most 318), 119 removed (at most 175), 0 moved; 746 nets rerouted (at most 560, missed) | 018 (f4445ee) |
+| ECO run time | at most 45 min | 55.3 min (missed; 48.8 in run 016 and 62.7 in run 017 with the same rounds) | 018 (f4445ee) |
+| Setup, hold | no violation | +15.9 ps (func SS), +7.8 ps (FF) | 018 (f4445ee) |
+| Filter stage balance | within 80 ps | 65.8, 61.2, 75.6 ps at SS, TT, FF | 018 (f4445ee) |
+| SLVT share | at most 25% | 5.11% of the standard cells | 018 (f4445ee) |
+| Routing, DRC, LVS, frozen layout | clean; ports, pins, pin order, outline, placement, clock tree kept | clean; frozen 7 of 7 | 018 (f4445ee) |
+| Scan shift, reset simulation, floorplan | as 1.0 | all 8 chains intact; no control output unknown; 9 rules | 018 (f4445ee) |
+| Hand-off views | not optimistic for hold | early and late library per corner; every output arc within the block's arrivals (`make check-views` with the arc rule) | 018 (f4445ee) |
 
 ### Closed
 
@@ -127,18 +138,13 @@ The figures of the 1.1 build (runs 015 and 016, not signed off) are given below;
 
 ### Open
 
-- Release 1.1: the ECO's routing holds the 1.0 nets as special-net
-  obstacles, and the router does not judge every rule against them, so the
-  routed 1.1 block of run 015 has shorts and spacing faults around the new
-  cells. The third attempt (run record 016) checks the box of each round's
-  nets against the 1.0 block's markers, keeps routed nets off held ones by
-  keep-outs above M2, and routes in each later round only the nets that
-  markers name: it ended with no new marker after eight rounds, and
-  sign-off of the finished block then found routing, DRC and LVS clean
-  (run record 016, section 5). Still open there: the ECO's run time, 48.8
-  minutes against its goal of 45, and no psf_eco record yet. The goal of
-  rerouted nets was derived without the nets of the removed gates. A record
-  run and a release run of 1.1 from a fresh clone remain.
+- Release 1.1 is not signed off: rerouted nets (746 against 560) and the
+  ECO run time (55.3 minutes against 45) miss the ECO's goals, which stay
+  as derived before the first ECO run. The rounds' checks spend about a
+  quarter of the run time on pin access (run record 017). The ECO's
+  routing holds the 1.0 nets as special-net obstacles that the router does
+  not judge every rule against, and the boxed checks between rounds make
+  up for it (run record 016).
 - The tree is balanced on an M5 wire model, while its routed wire lies
   mostly on M2 to M4. Branch means within 29 ps of each other at placement
   became 66.1 ps of register skew routed at SS. The global router left the
