@@ -228,6 +228,11 @@ def liberty_groups(node):
         yield from liberty_groups(child)
 
 
+def liberty_members(node, kinds):
+    """The groups directly inside a node that are of the given kinds."""
+    return [child for child in node["groups"] if child["kind"] in kinds]
+
+
 def read_liberty(path, view, supplies):
     ports = Ports(view)
     tree = parse_liberty(path)
@@ -240,12 +245,9 @@ def read_liberty(path, view, supplies):
             cell = node
     if cell is None:
         raise CheckError(f"{path} holds no cell {TOP}")
-    for entry in cell["groups"]:
-        entry["pins"] = [member for member in entry["groups"] if member["kind"] in ("pin", "pg_pin")]
-    cell["pins"] = [entry for entry in cell["groups"] if entry["kind"] in ("pin", "pg_pin", "bus")]
 
     set_aside = []
-    for entry in cell["pins"]:
+    for entry in liberty_members(cell, ("pin", "pg_pin", "bus")):
         name, attributes = entry["name"], entry["attributes"]
         if entry["kind"] == "pg_pin" or name in supplies:
             set_aside.append(name)
@@ -260,7 +262,7 @@ def read_liberty(path, view, supplies):
         if int(bus_type["bit_width"]) != high - low + 1:
             raise CheckError(f"{view}: the type of bus {name} is {bus_type['bit_width']} bits wide over {low} to {high}")
         bits = set()
-        for member in entry["pins"]:
+        for member in liberty_members(entry, ("pin", "pg_pin")):
             base, bit = split_bit(member["name"])
             if base != name or bit is None:
                 raise CheckError(f"{view}: bus {name} holds the pin {member['name']}")
@@ -407,22 +409,21 @@ puts "PSF done"
 def output_arcs(path):
     """Clocked arcs of each output pin: timing type and delay tables."""
     arcs = {}
-    for node in liberty_groups(parse_liberty(path)):
+    tree = parse_liberty(path)
+    # Every delay table of every arc needs its values, on any pin
+    for node in liberty_groups(tree):
+        if node["kind"] in ("cell_rise", "cell_fall") and node["parent"]["kind"] == "timing" \
+                and "values" not in node["attributes"]:
+            raise CheckError(f"{path}:{node['line']}: a {node['kind']} table without values")
+    for node in liberty_groups(tree):
         if node["kind"] != "pin":
             continue
         parent = node["parent"]
         if (node["attributes"].get("direction") or parent["attributes"].get("direction")) != "output":
             continue
         clocked = []
-        for timing in node["groups"]:
-            if timing["kind"] != "timing":
-                continue
-            tables = {}
-            for table in timing["groups"]:
-                if table["kind"] in ("cell_rise", "cell_fall"):
-                    if "values" not in table["attributes"]:
-                        raise CheckError(f"{path}:{table['line']}: a {table['kind']} table without values")
-                    tables[table["kind"]] = table["attributes"]
+        for timing in liberty_members(node, ("timing",)):
+            tables = {table["kind"]: table["attributes"] for table in liberty_members(timing, ("cell_rise", "cell_fall"))}
             if timing["attributes"].get("timing_type") in OUTPUT_ARCS:
                 clocked.append({"attributes": timing["attributes"], "tables": tables})
         capacitance = node["attributes"].get("capacitance", parent["attributes"].get("capacitance", "0"))
