@@ -141,9 +141,9 @@ The atoms of a cell are the slots from 0 up to, but not including, the cell's
 count. The count of a cell is one more than the highest atom index imported
 into it since the last ``CLEAR`` or ``REGION`` write. Before ``START``, each
 cell must be filled from slot 0 without gaps, in any order. A slot below the
-count that was not imported in this step is read as an atom with whatever the
-memory holds, which is the previous step's atom or an unknown value after
-power-up. A slot written twice holds the second atom.
+count that was not imported in this step is read as whatever its memory word
+last stored, which after a change of region shape is an atom of another slot,
+or an unknown value after power-up. A slot written twice holds the second atom.
 
 The order of records on the lanes, and the choice of lane, is free. A
 checker must compare records as a set.
@@ -210,11 +210,11 @@ The fields of each register are listed below.
 
 Unused bits read 0. The three run counters (STALL_CYCLES, HOLD_CYCLES and
 PAIR_COUNT) are 32 bits, saturate at 0xFFFF_FFFF, and are cleared by START and
-by a core reset. STALL_CYCLES counts
-the cycles in which stream 1 waited because both streams addressed one bank.
-HOLD_CYCLES counts the cycles of a run in which backpressure held the
-pipeline. PAIR_COUNT counts records taken on the lanes (0 to 2 per cycle).
-IMPORT_COUNT is described in 6.1.
+by a core reset. STALL_CYCLES counts the cycles without hold in which
+stream 1 waited because both streams addressed one bank. HOLD_CYCLES counts
+the cycles of a run in which backpressure held the pipeline. PAIR_COUNT counts
+records taken on the lanes (0 to 2 per cycle). IMPORT_COUNT is described
+in 6.1.
 
 5.3 Write rules
 ---------------
@@ -234,7 +234,8 @@ unchanged:
 The cutoff is loaded as a whole. A CUTOFF_LO write stores the low word in a
 staging register, and a later CUTOFF_HI write checks and loads all 33 bits
 together. To change the cutoff, write CUTOFF_LO and then CUTOFF_HI. A
-CUTOFF_LO write alone leaves the active cutoff unchanged.
+CUTOFF_LO write alone leaves the active cutoff unchanged. A core reset clears
+the staged low word.
 
 A REGION write that is performed sets the region shape, clears every cell
 count and opens the import port, even when the value is unchanged. A CLEAR

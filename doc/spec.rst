@@ -369,10 +369,11 @@ the order stream 0, stream 1, stream 0, stream 1.
 After that, a stream with fewer than two open cells takes the next untaken
 cell from its own end of the list when it has no open cell at all, or when
 the reads left in its open cells are fewer than those of the other stream.
-Stream 0 also takes on equal counts. The counts are those at the start of
-the cycle, and the cell opens in the next cycle. This keeps the two streams'
-work level, so they end a batch close together whether the cells are full or
-uneven. When no cell is left, each stream finishes its open cells.
+Stream 0 also takes on equal counts, and takes the last cell when both
+streams may. The counts are those at the start of the cycle, and the cell
+opens in the next cycle. A cell whose last read issues in the cycle no longer
+counts as open. This keeps the two streams' work level, so they end a batch
+close together whether the cells are full or uneven. When no cell is left, each stream finishes its open cells.
 
 With two cells open, a stream interleaves them. Each stream counts its
 issues from the start of the batch. When one of its cells is the home cell,
@@ -387,8 +388,8 @@ its corner and edge cells, and stream 1 interleaves its face cells
 (positions 13, 11 and 9) with its edge cells (positions 12, 10 and 8).
 
 When stream 0 and stream 1 address the same bank in one cycle, stream 1
-waits for that cycle and issues the same read in a later cycle. Each such
-cycle is counted in STALL_CYCLES.
+waits for that cycle without counting an issue, and picks its next read again
+by the rules above. Each such cycle is counted in STALL_CYCLES.
 
 A batch ends when both streams have issued their last read. The next batch
 starts in the following cycle, so its reads follow the old batch's reads in
