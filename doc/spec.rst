@@ -373,7 +373,8 @@ Stream 0 also takes on equal counts, and takes the last cell when both
 streams may. The counts are those at the start of the cycle, and the cell
 opens in the next cycle. A cell whose last read issues in the cycle no longer
 counts as open. This keeps the two streams' work level, so they end a batch
-close together whether the cells are full or uneven. When no cell is left, each stream finishes its open cells.
+close together whether the cells are full or uneven. When no cell is left,
+each stream finishes its open cells.
 
 With two cells open, a stream interleaves them. Each stream counts its
 issues from the start of the batch. When one of its cells is the home cell,
