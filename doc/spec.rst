@@ -407,9 +407,17 @@ Stream 1 keeps its seven full cells, so every batch takes 448 cycles, and a
 plus the cell list build and the pipeline depth. The read order keeps the
 offered pair rate below the two records per clock that the lanes carry, so
 with lanes always ready the backpressure holds are few. With uniform positions
-and a cutoff of 1.0, the holds depend on how many pairs pass, and a run takes
-about 7,300 cycles from START to the end of BUSY and at most 7,460. The goal
-is at most 7,400 cycles for the data of the workload run (section 11.1).
+and a cutoff of 1.0, the holds depend on how many pairs pass and how they
+cluster. A run then takes about 7,300 cycles from START to the end of BUSY,
+and with both lanes always ready at most 7,199 cycles plus HOLD_CYCLES: 16
+cycles before the first batch read (START decode, home cell search, the
+13-cycle list build that hides the load sweep, batch start), 7,168 batch
+reads, 7 to the last FIFO write, and at most 8 to empty the FIFOs and lane
+queues and clear BUSY. Each hold cycle stops the pipeline (section 6.5) and
+adds one to HOLD_CYCLES. Once the last record is written, a cycle without hold
+leaves no FIFO full, so at most five cycles without hold empty the FIFOs at
+two records per clock. The goal is at most 7,400 cycles for the data of the
+workload run (section 11.1).
 
 6.5 Backpressure
 ----------------
